@@ -2,6 +2,7 @@
   "top": "muang_cxl",
   "files": [
     "rtl/cxl_async_fifo.sv",
+    "rtl/cxl_axi_out_stage.sv",
     "rtl/cxl_clock_controller.sv",
     "rtl/cxl_clock_gate.sv",
     "rtl/cxl_clock_mux.sv",

@@ -213,138 +213,104 @@ module cxl_host_port (
     // Host side address and write channels
     // ------------------------------------------------------------------------
 
-    // Each channel has two output slots. A slot loads from its FIFO while it
-    // is free, and the ready input only moves the valid bits and the select
-    // of the output mux, so it never reaches the wide registers.
+    // Each channel drives its pins from an output register with a skid word
+    // behind it (cxl_axi_out_stage). A word leaves its FIFO whenever the skid
+    // word is empty, so the ready input never reaches a FIFO's pop; it steers
+    // only the output register's loads.
 
     logic             ar_fifo_valid;
     logic [69:0]      ar_fifo_data;
     logic             ar_load;
+    logic             ar_space;
+    logic             ar_busy;
     logic             ar_taken;
     logic             ar_counted;
-    logic [1:0]       ar_slot_valid;
-    logic [1:0]       ar_slot_valid_next;
-    logic [1:0][69:0] ar_slot;
-    logic             ar_fill;
-    logic             ar_show;
-    logic             ar_show_next;
     logic             arvalid_reg;
 
     logic             aw_fifo_valid;
     logic [69:0]      aw_fifo_data;
     logic             aw_load;
+    logic             aw_space;
+    logic             aw_busy;
     logic             aw_taken;
     logic             aw_counted;
-    logic [1:0]       aw_slot_valid;
-    logic [1:0]       aw_slot_valid_next;
-    logic [1:0][69:0] aw_slot;
-    logic             aw_fill;
-    logic             aw_show;
-    logic             aw_show_next;
     logic             awvalid_reg;
 
-    logic [255:0]      w_fifo_data;
-    logic [3:0]        w_fifo_count;
-    logic [3:0]        w_owed;
-    logic              w_load;
-    logic              w_taken;
-    logic              w_second;
-    logic [1:0]        w_slot_valid;
-    logic [1:0]        w_slot_valid_next;
-    logic [1:0][255:0] w_slot;
-    logic [1:0]        w_slot_last;
-    logic              w_fill;
-    logic              w_show;
-    logic              w_show_next;
-    logic              wvalid_reg;
+    logic [255:0]     w_fifo_data;
+    logic [3:0]       w_fifo_count;
+    logic [3:0]       w_owed;
+    logic             w_load;
+    logic             w_space;
+    logic             w_busy;
+    logic             w_second;
+    logic             wvalid_reg;
 
     // AW waits until both of its beats are in the W FIFO, beyond those owed
-    assign ar_load = running & ar_fifo_valid & ~ar_slot_valid[ar_fill];
-    assign aw_load = running & aw_fifo_valid & ~aw_slot_valid[aw_fill]
+    assign ar_load = running & ar_fifo_valid & ar_space;
+    assign aw_load = running & aw_fifo_valid & aw_space
                    & (w_fifo_count >= w_owed + 4'd2);
-    assign w_load  = (w_owed != 4'd0) & ~w_slot_valid[w_fill];
+    assign w_load  = (w_owed != 4'd0) & w_space;
 
     assign ar_taken = arvalid_reg & host_arready;
     assign aw_taken = awvalid_reg & host_awready;
-    assign w_taken  = wvalid_reg & host_wready;
-
-    // Slot moves
-    always_comb begin
-        for (int k = 0; k < 2; k++) begin
-            ar_slot_valid_next[k] = (ar_slot_valid[k] & ~(ar_taken & (ar_show == 1'(k))))
-                                  | (ar_load & (ar_fill == 1'(k)));
-            aw_slot_valid_next[k] = (aw_slot_valid[k] & ~(aw_taken & (aw_show == 1'(k))))
-                                  | (aw_load & (aw_fill == 1'(k)));
-            w_slot_valid_next[k]  = (w_slot_valid[k] & ~(w_taken & (w_show == 1'(k))))
-                                  | (w_load & (w_fill == 1'(k)));
-        end
-    end
-
-    assign ar_show_next = ar_show ^ ar_taken;
-    assign aw_show_next = aw_show ^ aw_taken;
-    assign w_show_next  = w_show ^ w_taken;
 
     always_ff @(posedge clk_host) begin
         if (!rst_host_n) begin
-            ar_slot_valid <= 2'b00;
-            ar_fill       <= 1'b0;
-            ar_show       <= 1'b0;
-            arvalid_reg   <= 1'b0;
-            aw_slot_valid <= 2'b00;
-            aw_fill       <= 1'b0;
-            aw_show       <= 1'b0;
-            awvalid_reg   <= 1'b0;
-            w_slot_valid  <= 2'b00;
-            w_fill        <= 1'b0;
-            w_show        <= 1'b0;
-            wvalid_reg    <= 1'b0;
-            w_slot_last   <= 2'b00;
-            w_owed        <= 4'd0;
-            w_second      <= 1'b0;
+            w_owed   <= 4'd0;
+            w_second <= 1'b0;
         end
         else begin
-            ar_slot_valid <= ar_slot_valid_next;
-            ar_fill       <= ar_fill ^ ar_load;
-            ar_show       <= ar_show_next;
-            arvalid_reg   <= ar_slot_valid_next[ar_show_next];
-            aw_slot_valid <= aw_slot_valid_next;
-            aw_fill       <= aw_fill ^ aw_load;
-            aw_show       <= aw_show_next;
-            awvalid_reg   <= aw_slot_valid_next[aw_show_next];
-            w_slot_valid  <= w_slot_valid_next;
-            w_fill        <= w_fill ^ w_load;
-            w_show        <= w_show_next;
-            wvalid_reg    <= w_slot_valid_next[w_show_next];
-            w_owed        <= w_owed + (aw_load ? 4'd2 : 4'd0) - {3'b0, w_load};
-            w_second      <= w_second ^ w_load;
-            // WLAST is kept apart from the unreset data, so that it is
-            // known from reset on
-            for (int k = 0; k < 2; k++) begin
-                if (w_load & (w_fill == 1'(k))) begin
-                    w_slot_last[k] <= w_second;
-                end
-            end
+            w_owed   <= w_owed + (aw_load ? 4'd2 : 4'd0) - {3'b0, w_load};
+            w_second <= w_second ^ w_load;
         end
     end
 
-    always_ff @(posedge clk_host) begin
-        for (int k = 0; k < 2; k++) begin
-            if (ar_load & (ar_fill == 1'(k))) begin
-                ar_slot[k] <= ar_fifo_data;
-            end
-            if (aw_load & (aw_fill == 1'(k))) begin
-                aw_slot[k] <= aw_fifo_data;
-            end
-            if (w_load & (w_fill == 1'(k))) begin
-                w_slot[k] <= w_fifo_data;
-            end
-        end
-    end
+    cxl_axi_out_stage #(
+        .WIDTH      (70),
+        .RESET_LSBS (0)
+    ) u_ar_out (
+        .clk       (clk_host),
+        .rst_n     (rst_host_n),
+        .load      (ar_load),
+        .load_data (ar_fifo_data),
+        .space     (ar_space),
+        .out_valid (arvalid_reg),
+        .out_data  ({host_arid, host_araddr}),
+        .out_ready (host_arready),
+        .busy      (ar_busy)
+    );
 
-    assign {host_arid, host_araddr}  = ar_slot[ar_show];
-    assign {host_awid, host_awaddr}  = aw_slot[aw_show];
-    assign host_wdata                = w_slot[w_show];
-    assign host_wlast                = w_slot_last[w_show];
+    cxl_axi_out_stage #(
+        .WIDTH      (70),
+        .RESET_LSBS (0)
+    ) u_aw_out (
+        .clk       (clk_host),
+        .rst_n     (rst_host_n),
+        .load      (aw_load),
+        .load_data (aw_fifo_data),
+        .space     (aw_space),
+        .out_valid (awvalid_reg),
+        .out_data  ({host_awid, host_awaddr}),
+        .out_ready (host_awready),
+        .busy      (aw_busy)
+    );
+
+    // WLAST travels as the word's lowest bit, which is reset so that it is
+    // known from reset on; the data bits are not reset
+    cxl_axi_out_stage #(
+        .WIDTH      (257),
+        .RESET_LSBS (1)
+    ) u_w_out (
+        .clk       (clk_host),
+        .rst_n     (rst_host_n),
+        .load      (w_load),
+        .load_data ({w_fifo_data, w_second}),
+        .space     (w_space),
+        .out_valid (wvalid_reg),
+        .out_data  ({host_wdata, host_wlast}),
+        .out_ready (host_wready),
+        .busy      (w_busy)
+    );
 
     assign host_arvalid = arvalid_reg & rst_host_n;
     assign host_awvalid = awvalid_reg & rst_host_n;
@@ -412,7 +378,7 @@ module cxl_host_port (
     assign host_rready = rready_reg & rst_host_n;
     assign host_bready = bready_reg & rst_host_n;
 
-    assign drain_idle = (ar_slot_valid == 2'b00) & (aw_slot_valid == 2'b00) & (w_slot_valid == 2'b00)
+    assign drain_idle = ~ar_busy & ~aw_busy & ~w_busy
                       & (w_owed == 4'd0) & ~ar_counted & ~aw_counted
                       & (reads_outstanding == 7'd0) & (writes_outstanding == 7'd0);
 

@@ -355,11 +355,45 @@ module cxl_tracker #(
 
     assign alloc = in_valid_q & tail_free_q;
 
-    always_comb begin
+    // The line compare is taken one cycle ahead, against the line that the
+    // request register holds next, so that the match leaves a flop. Entry
+    // lines change only at allocation: an entry allocated in that cycle is
+    // compared with the request register's line, which it takes.
+    logic [33:0]   next_line;
+    logic          next_same_line;
+    logic [N-1:0]  line_match_q;
+
+    assign next_line      = req_ready ? req_line : in_line_q;
+    assign next_same_line = in_line_q == next_line;
+
+    always_ff @(posedge clk) begin
         for (int i = 0; i < N; i++) begin
-            match[i] = entry_valid_q[i] & (entry_line_q[i] == in_line_q);
+            if (alloc & (tail_q == index_t'(i))) begin
+                line_match_q[i] <= next_same_line;
+            end
+            else begin
+                line_match_q[i] <= entry_line_q[i] == next_line;
+            end
         end
     end
+
+    always_comb begin
+        for (int i = 0; i < N; i++) begin
+            match[i] = entry_valid_q[i] & line_match_q[i];
+        end
+    end
+
+`ifndef SYNTHESIS
+    // The registered compare equals the direct one for every valid entry
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < N; i++) begin
+            if (rst_n && entry_valid_q[i]) begin
+                assert (line_match_q[i] == (entry_line_q[i] == in_line_q))
+                    else $error("tracker: registered line match of entry %0d differs", i);
+            end
+        end
+    end
+`endif
 
     assign youngest_hit     = match & entry_youngest_q;
     assign young_found      = |youngest_hit;

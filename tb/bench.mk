@@ -27,7 +27,7 @@ bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 		--timescale 1ns/1ps --top-module muang_cxl_tb \
 		-Mdir $(BENCH_DIR)/obj -o muang_cxl_tb \
 		$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
