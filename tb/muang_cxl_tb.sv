@@ -97,10 +97,15 @@ module muang_cxl_tb;
         end
     end
 
+    // clk_test stops low when the tester holds it, as in capture
+    logic test_clock_run = 1'b1;
+
     initial begin
         #(1.7 * link_period);
         forever begin
-            clk_test = ~clk_test;
+            if (test_clock_run || clk_test) begin
+                clk_test = ~clk_test;
+            end
             #(test_period / 2.0);
         end
     end
@@ -122,6 +127,8 @@ module muang_cxl_tb;
 
     logic [511:0] trace_in_data;
     logic         trace_in_valid;
+    logic [511:0] checker_data;
+    logic         checker_valid;
     logic [511:0] trace_out_data;
     logic         trace_out_valid;
 
@@ -130,24 +137,29 @@ module muang_cxl_tb;
     logic [7:0]   host_awlen;
     logic         host_awvalid;
     logic         host_awready;
+    logic         model_awready;
     logic [255:0] host_wdata;
     logic         host_wlast;
     logic         host_wvalid;
     logic         host_wready;
+    logic         model_wready;
     logic [5:0]   host_bid;
     logic [1:0]   host_bresp;
     logic         host_bvalid;
+    logic         model_bvalid;
     logic         host_bready;
     logic [5:0]   host_arid;
     logic [63:0]  host_araddr;
     logic [7:0]   host_arlen;
     logic         host_arvalid;
     logic         host_arready;
+    logic         model_arready;
     logic [5:0]   host_rid;
     logic [255:0] host_rdata;
     logic [1:0]   host_rresp;
     logic         host_rlast;
     logic         host_rvalid;
+    logic         model_rvalid;
     logic         host_rready;
 
     logic [7:0]   ring_in_data  = '0;
@@ -220,32 +232,60 @@ module muang_cxl_tb;
     logic [33:0]  host_write_line;
     logic [511:0] host_write_data;
 
+    // ------------------------------------------------------------------------
+    // Models, and the bench's own drive in test mode
+    // ------------------------------------------------------------------------
+
+    // In test mode the fast roots stop, so the models stop with them and the
+    // bench drives the trace and AXI inputs itself. Each model's clock is
+    // stopped and restarted while it is low.
+    logic         host_model_run    = 1'b1;
+    logic         trace_checker_run = 1'b1;
+    logic         host_model_clock;
+    logic         trace_checker_clock;
+    logic         axi_own           = 1'b0;
+    logic         trace_own         = 1'b0;
+    logic         test_arready      = 1'b0;
+    logic [511:0] own_trace_data    = '0;
+    logic         own_trace_valid   = 1'b0;
+
+    assign host_model_clock    = clk_host & host_model_run;
+    assign trace_checker_clock = clk_link & trace_checker_run;
+
+    assign host_awready   = axi_own ? 1'b0 : model_awready;
+    assign host_wready    = axi_own ? 1'b0 : model_wready;
+    assign host_bvalid    = axi_own ? 1'b0 : model_bvalid;
+    assign host_arready   = axi_own ? test_arready : model_arready;
+    assign host_rvalid    = axi_own ? 1'b0 : model_rvalid;
+    assign trace_in_data  = trace_own ? own_trace_data : checker_data;
+    assign trace_in_valid = trace_own ? own_trace_valid : checker_valid;
+
     host_memory_model u_host (
-        .clk             (clk_host),
+        .clk             (host_model_clock),
         .rst_n           (rst_host_n),
         .awid            (host_awid),
         .awaddr          (host_awaddr),
         .awlen           (host_awlen),
         .awvalid         (host_awvalid),
-        .awready         (host_awready),
+        .awready         (model_awready),
         .wdata           (host_wdata),
         .wlast           (host_wlast),
         .wvalid          (host_wvalid),
-        .wready          (host_wready),
+        .wready          (model_wready),
         .bid             (host_bid),
         .bresp           (host_bresp),
-        .bvalid          (host_bvalid),
+        .bvalid          (model_bvalid),
         .bready          (host_bready),
         .arid            (host_arid),
         .araddr          (host_araddr),
         .arlen           (host_arlen),
         .arvalid         (host_arvalid),
-        .arready         (host_arready),
+        .arready         (model_arready),
         .rid             (host_rid),
         .rdata           (host_rdata),
         .rresp           (host_rresp),
         .rlast           (host_rlast),
-        .rvalid          (host_rvalid),
+        .rvalid          (model_rvalid),
         .rready          (host_rready),
         .read_seen       (host_read_seen),
         .read_seen_line  (host_read_line),
@@ -255,10 +295,10 @@ module muang_cxl_tb;
     );
 
     trace_bus_checker u_trace (
-        .clk       (clk_link),
+        .clk       (trace_checker_clock),
         .rst_n     (rst_link_n),
-        .in_data   (trace_in_data),
-        .in_valid  (trace_in_valid),
+        .in_data   (checker_data),
+        .in_valid  (checker_valid),
         .out_data  (trace_out_data),
         .out_valid (trace_out_valid)
     );
@@ -461,7 +501,7 @@ module muang_cxl_tb;
     endfunction
 
     // Host writes must carry the data of an outstanding write to that line
-    always @(posedge clk_host) begin
+    always @(posedge host_model_clock) begin
         int found;
         if (host_write_seen) begin
             found = -1;
@@ -513,6 +553,7 @@ module muang_cxl_tb;
     longint       last_request_sent = 0;
     int           request_interval  = 1;
     logic [543:0] last_driven       = '0;
+    logic         link_paused       = 1'b0;
 
     // Transmit side of the port: its sequence numbers and our acknowledgements
     logic [5:0]   rx_expected       = 6'd0;
@@ -855,6 +896,9 @@ module muang_cxl_tb;
             if (rx_credit || tx_valid) begin
                 report("rx_credit or tx_valid high while rst_link_n is asserted");
             end
+        end else if (link_paused) begin
+            rx_valid  <= 1'b0;
+            tx_credit <= 1'b0;
         end else begin
             credit_now = rx_credit;
 
@@ -1116,7 +1160,12 @@ module muang_cxl_tb;
         logic        known;
         logic [31:0] value;
 
-        if (!rst_ring_n) begin
+        // In test mode the ring runs on clk_test
+        if (test_mode) begin
+            ring_up_edges   = 0;
+            ring_index      = 0;
+            ring_next_valid = 1'b0;
+        end else if (!rst_ring_n) begin
             ring_up_edges   = 0;
             ring_index      = 0;
             ring_next_valid = 1'b0;
@@ -1801,6 +1850,31 @@ module muang_cxl_tb;
                              p, q, host_reads(p), host_reads(q)));
         end
 
+        // A fill or a hit makes the other way the LRU way, and a fill into a
+        // full set replaces the LRU way
+        a = make_line(16'h0250, 180);
+        b = make_line(16'h0251, 180);
+        c = make_line(16'h0252, 180);
+        d = make_line(16'h0253, 180);
+        add_read(a);
+        wait_idle(2000);
+        add_read(b);
+        wait_idle(2000);
+        add_read(c);
+        wait_idle(2000);
+        add_read(b);
+        wait_idle(2000);
+        add_read(d);
+        wait_idle(2000);
+        add_read(b);
+        wait_idle(2000);
+        add_read(c);
+        wait_idle(2000);
+        if (host_reads(a) != 1 || host_reads(b) != 1 || host_reads(c) != 2 || host_reads(d) != 1) begin
+            report($sformatf("LRU replacement: host reads of lines %h %h %h %h were %0d %0d %0d %0d, 1 1 2 1 are due",
+                             a, b, c, d, host_reads(a), host_reads(b), host_reads(c), host_reads(d)));
+        end
+
         // T-1: a read of a missed line meets the leader's release in every
         // cycle around it, and a write to the set follows at once
         set_host_latency(6, 6, 6, 6);
@@ -2363,6 +2437,10 @@ module muang_cxl_tb;
         wait_idle(4000);
         cycles(100);
         check_counters();
+
+        // Functional mode with clk_test stopped, captures, reset bypass, shift
+        test_modes(u_host.window_base);
+        mixed_traffic(100, 30, 0);
         finish_run();
     endtask
 
@@ -2860,6 +2938,608 @@ module muang_cxl_tb;
     endtask
 
     // ========================================================================
+    // Test modes
+    // ========================================================================
+
+    // A change counts as made by a clock when it falls on one of its rising
+    // edges, within this tolerance
+    localparam real EDGE_NS = 0.002;
+
+    // ------------------------------------------------------------------------
+    // Trace input in test mode
+    // ------------------------------------------------------------------------
+
+    // Each word is driven on a falling edge of clk_link, so it is stable at
+    // every rising edge of any clock
+    logic         own_trace_random_valid = 1'b0;
+    real          trace_history_times[$];
+    logic [512:0] trace_history[$];
+
+    always @(negedge clk_link) begin
+        if (trace_own) begin
+            own_trace_data  = fresh_data();
+            own_trace_valid = own_trace_random_valid ? chance(70) : 1'b1;
+            trace_history_times.push_back($realtime);
+            trace_history.push_back({own_trace_valid, own_trace_data});
+            if (trace_history.size() > 400) begin
+                void'(trace_history_times.pop_front());
+                void'(trace_history.pop_front());
+            end
+        end
+    end
+
+    // Trace input seen by a rising edge at the given time
+    function automatic logic [512:0] trace_input_at(input real when);
+        for (int i = trace_history.size() - 1; i >= 0; i--) begin
+            if (trace_history_times[i] < when - EDGE_NS) begin
+                return trace_history[i];
+            end
+        end
+        report($sformatf("bench: no trace input recorded before %0.3f ns", when));
+        return '0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Ring input in test mode
+    // ------------------------------------------------------------------------
+
+    // Finished frames (done set) pass the node unchanged. The stream is
+    // driven on the falling edge of whichever clock runs the ring.
+    logic ring_stream   = 1'b0;
+    logic ring_streamed = 1'b0;
+    int   ring_position = 0;
+
+    task automatic ring_stream_step();
+        if (ring_stream || ring_position != 0) begin
+            ring_in_valid = 1'b1;
+            ring_in_data  = (ring_position == 0) ? 8'hC0 | 8'(next_random() % 64) : 8'(next_random());
+            ring_position = (ring_position + 1) % 6;
+            ring_streamed = 1'b1;
+        end else if (ring_streamed) begin
+            ring_in_valid = 1'b0;
+            ring_streamed = 1'b0;
+        end
+    endtask
+
+    always @(negedge clk_ring) begin
+        if (!test_mode) begin
+            ring_stream_step();
+        end
+    end
+
+    always @(negedge clk_test) begin
+        if (test_mode) begin
+            ring_stream_step();
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Edge and output change records
+    // ------------------------------------------------------------------------
+
+    logic         recording = 1'b0;
+    real          link_rises[$];
+    real          host_rises[$];
+    real          test_rises[$];
+    real          ring_rises[$];
+    real          trace_times[$];
+    logic [512:0] trace_values[$];
+    real          ar_times[$];
+    logic [70:0]  ar_values[$];
+    real          host_times[$];
+    logic [3:0]   host_values[$];
+    real          ring_times[$];
+    logic [8:0]   ring_values[$];
+    real          link_times[$];
+    logic [1:0]   link_values[$];
+
+    always @(posedge clk_link) if (recording) link_rises.push_back($realtime);
+    always @(posedge clk_host) if (recording) host_rises.push_back($realtime);
+    always @(posedge clk_test) if (recording) test_rises.push_back($realtime);
+    always @(posedge clk_ring) if (recording) ring_rises.push_back($realtime);
+
+    function automatic void clear_records();
+        link_rises.delete();
+        host_rises.delete();
+        test_rises.delete();
+        ring_rises.delete();
+        trace_times.delete();
+        trace_values.delete();
+        ar_times.delete();
+        ar_values.delete();
+        host_times.delete();
+        host_values.delete();
+        ring_times.delete();
+        ring_values.delete();
+        link_times.delete();
+        link_values.delete();
+    endfunction
+
+    // Changes within one time step are merged into one
+    always @(trace_out_data or trace_out_valid) begin
+        if (recording) begin
+            if (trace_times.size() > 0 && trace_times[$] == $realtime) begin
+                trace_values[$] = {trace_out_valid, trace_out_data};
+            end else begin
+                trace_times.push_back($realtime);
+                trace_values.push_back({trace_out_valid, trace_out_data});
+            end
+        end
+    end
+
+    always @(host_arvalid or host_arid or host_araddr) begin
+        if (recording) begin
+            if (ar_times.size() > 0 && ar_times[$] == $realtime) begin
+                ar_values[$] = {host_arvalid, host_arid, host_araddr};
+            end else begin
+                ar_times.push_back($realtime);
+                ar_values.push_back({host_arvalid, host_arid, host_araddr});
+            end
+        end
+    end
+
+    always @(host_rready or host_bready or host_awvalid or host_wvalid) begin
+        if (recording) begin
+            if (host_times.size() > 0 && host_times[$] == $realtime) begin
+                host_values[$] = {host_rready, host_bready, host_awvalid, host_wvalid};
+            end else begin
+                host_times.push_back($realtime);
+                host_values.push_back({host_rready, host_bready, host_awvalid, host_wvalid});
+            end
+        end
+    end
+
+    always @(ring_out_data or ring_out_valid) begin
+        if (recording) begin
+            if (ring_times.size() > 0 && ring_times[$] == $realtime) begin
+                ring_values[$] = {ring_out_valid, ring_out_data};
+            end else begin
+                ring_times.push_back($realtime);
+                ring_values.push_back({ring_out_valid, ring_out_data});
+            end
+        end
+    end
+
+    always @(rx_credit or tx_valid) begin
+        if (recording) begin
+            if (link_times.size() > 0 && link_times[$] == $realtime) begin
+                link_values[$] = {rx_credit, tx_valid};
+            end else begin
+                link_times.push_back($realtime);
+                link_values.push_back({rx_credit, tx_valid});
+            end
+        end
+    end
+
+    function automatic int edge_index(input real when, input real edges[$]);
+        foreach (edges[i]) begin
+            if (when - edges[i] < EDGE_NS && edges[i] - when < EDGE_NS) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Every recorded change must fall on a rising edge of the named clock
+    function automatic void changes_on(input string what, input real times[$], input real edges[$],
+                                       input string clock);
+        foreach (times[i]) begin
+            if (edge_index(times[i], edges) < 0) begin
+                report($sformatf("%s changed at %0.3f ns, not on a rising edge of %s", what, times[i], clock));
+            end
+        end
+    endfunction
+
+    function automatic void no_changes(input string what, input real times[$], input string mode);
+        if (times.size() > 0) begin
+            report($sformatf("%s changed %0d times in %s, the first at %0.3f ns", what, times.size(), mode, times[0]));
+        end
+    endfunction
+
+    function automatic logic [33:0] window_line(input logic [63:0] address);
+        logic [63:0] offset;
+        offset = address - u_host.window_base;
+        if (offset[5:0] != 6'd0 || offset[63:40] != 24'd0) begin
+            report($sformatf("host address %h is not a line of the window at base %h", address, u_host.window_base));
+        end
+        return offset[39:6];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Mode changes
+    // ------------------------------------------------------------------------
+
+    task automatic stop_test_clock();
+        test_clock_run = 1'b0;
+        #(test_period);
+        if (clk_test) begin
+            report("bench: clk_test did not stop");
+        end
+    endtask
+
+    // The models stop with the fast roots and the bench takes over the trace
+    // and AXI inputs. The last link cycles run on the bench's own trace words.
+    task automatic enter_test_mode(input logic capture_host);
+        @(negedge clk_host);
+        host_model_run = 1'b0;
+        test_arready   = 1'b0;
+        axi_own        = 1'b1;
+        @(negedge clk_link);
+        link_paused            = 1'b1;
+        trace_checker_run      = 1'b0;
+        own_trace_random_valid = 1'b0;
+        trace_own              = 1'b1;
+        cycles(10);
+        test_capture_host = capture_host;
+        #(0.4);
+        test_mode = 1'b1;
+        #(20.0);
+    endtask
+
+    // Every reset is asserted through the bypass, the block returns to
+    // functional mode in reset and the models restart before the release
+    task automatic leave_test_mode(input logic [63:0] base);
+        rst_link_n = 1'b0;
+        rst_host_n = 1'b0;
+        rst_ring_n = 1'b0;
+        #(1.0);
+        scan_enable   = 1'b0;
+        ring_stream   = 1'b0;
+        ring_streamed = 1'b0;
+        ring_position = 0;
+        ring_in_valid = 1'b0;
+        #(1.0);
+        test_mode         = 1'b0;
+        test_capture_host = 1'b0;
+        test_clock_run    = 1'b1;
+        set_host_ready(100, 100, 100, 0, 0);
+        @(negedge clk_host);
+        host_model_run = 1'b1;
+        axi_own        = 1'b0;
+        @(negedge clk_link);
+        link_paused       = 1'b0;
+        trace_checker_run = 1'b1;
+        trace_own         = 1'b0;
+        #(RESET_NS);
+        rst_ring_n = 1'b1;
+        #(0.21);
+        rst_host_n = 1'b1;
+        #(0.13);
+        rst_link_n = 1'b1;
+        wait_link_up(500);
+        set_window_base(base);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Functional mode with clk_test stopped
+    // ------------------------------------------------------------------------
+
+    task automatic functional_without_test_clock();
+        logic [31:0] value;
+        longint      trace_before;
+        int          frames_before;
+
+        stop_test_clock();
+        trace_before  = u_trace.checked;
+        frames_before = ring_frames;
+        fork
+            begin
+                mixed_traffic(100, 30, 0);
+                wait_idle(10000);
+            end
+            begin
+                for (int i = 0; i < 4; i++) begin
+                    ring_read_register(REG_WINDOW_HI, value);
+                end
+            end
+        join
+        if (u_trace.checked - trace_before < 100) begin
+            report($sformatf("trace pipe checked in only %0d link cycles with clk_test stopped", u_trace.checked - trace_before));
+        end
+        if (ring_frames - frames_before < 4) begin
+            report($sformatf("only %0d ring frames passed with clk_test stopped", ring_frames - frames_before));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Capture of the host domain
+    // ------------------------------------------------------------------------
+
+    // Three reads wait on AR, one presented and two queued behind it. Each
+    // capture pulse takes one AR with ARREADY high, so the address channel
+    // must move to the next read on each of the two pulses and then rest.
+    logic [70:0] ar_first          = '0;
+    real         host_capture_time = 0.0;
+    real         link_capture_time = 0.0;
+
+    task automatic capture_host(input logic [33:0] lines[$]);
+        logic [5:0]  ids[$];
+        logic [33:0] seen[$];
+        int          waited;
+        int          found;
+
+        set_host_ready(0, 100, 100, 0, 0);
+        foreach (lines[i]) begin
+            add_read(lines[i]);
+        end
+        flush_flit();
+        waited = 0;
+        while (!host_arvalid && waited < 500) begin
+            @(negedge clk_host);
+            waited = waited + 1;
+        end
+        repeat (200) @(negedge clk_host);
+        if (!host_arvalid) begin
+            report("no AR presented for the reads before the host capture");
+        end
+
+        // The ring stops in mid-frame with a valid byte at its output
+        ring_stream = 1'b1;
+        repeat (20) @(negedge clk_ring);
+        enter_test_mode(1'b1);
+
+        ar_first     = {host_arvalid, host_arid, host_araddr};
+        test_arready = 1'b1;
+        clear_records();
+        recording = 1'b1;
+        #(5.0);
+
+        // scan_enable up and down with clk_test low gives one capture
+        scan_enable = 1'b1;
+        #(12.0);
+        scan_enable = 1'b0;
+        #(40.0);
+        recording = 1'b0;
+        test_arready = 1'b0;
+
+        changes_on("host AR channel in host capture", ar_times, host_rises, "clk_host");
+        no_changes("trace_out in host capture", trace_times, "host capture");
+        no_changes("rx_credit or tx_valid in host capture", link_times, "host capture");
+        no_changes("host ready or write valid in host capture", host_times, "host capture");
+        no_changes("ring output in host capture", ring_times, "host capture");
+        if (!ar_first[70]) begin
+            report("no AR presented when the host capture started");
+        end
+        if (ar_times.size() > 0) begin
+            host_capture_time = ar_times[0];
+        end
+        if (ar_times.size() != 2) begin
+            report($sformatf("host capture moved the AR channel on %0d clock edges, two pulses are due", ar_times.size()));
+        end else begin
+            if (edge_index(ar_times[1], host_rises) != edge_index(ar_times[0], host_rises) + 1) begin
+                report($sformatf("host capture pulses at %0.3f and %0.3f ns are not one clk_host period apart",
+                                 ar_times[0], ar_times[1]));
+            end
+            ids.push_back(ar_first[69:64]);
+            seen.push_back(window_line(ar_first[63:0]));
+            foreach (ar_values[i]) begin
+                if (!ar_values[i][70]) begin
+                    report("AR VALID fell in the host capture with a third read still queued");
+                end
+                foreach (ids[j]) begin
+                    if (ids[j] == ar_values[i][69:64]) begin
+                        report($sformatf("AR ID %0d presented again after its handshake", ids[j]));
+                    end
+                end
+                ids.push_back(ar_values[i][69:64]);
+                seen.push_back(window_line(ar_values[i][63:0]));
+            end
+            foreach (lines[i]) begin
+                found = 0;
+                foreach (seen[j]) begin
+                    if (seen[j] == lines[i]) begin
+                        found = found + 1;
+                    end
+                end
+                if (found != 1) begin
+                    report($sformatf("line %h presented on AR %0d times over the host capture", lines[i], found));
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Capture of the link domain
+    // ------------------------------------------------------------------------
+
+    // The link root stopped when test_mode rose, with the trace pipe holding
+    // the bench's last two words. The first pulse must move on from there.
+    task automatic capture_link();
+        logic [512:0] held_out;
+        logic [512:0] stage_one;
+        int           index;
+
+        test_capture_host = 1'b0;
+        #(5.0);
+        held_out  = {trace_out_valid, trace_out_data};
+        stage_one = '0;
+        index     = -1;
+        foreach (trace_history[i]) begin
+            if (trace_history[i] == held_out && i + 1 < trace_history.size()) begin
+                index = i + 1;
+            end
+        end
+        if (index < 0) begin
+            report("trace output held in test mode is none of the words driven before the link root stopped");
+        end else begin
+            stage_one = trace_history[index];
+        end
+
+        clear_records();
+        recording = 1'b1;
+        #(5.0);
+        scan_enable = 1'b1;
+        #(12.0);
+        scan_enable = 1'b0;
+        #(40.0);
+        recording = 1'b0;
+
+        changes_on("trace_out in link capture", trace_times, link_rises, "clk_link");
+        changes_on("rx_credit or tx_valid in link capture", link_times, link_rises, "clk_link");
+        no_changes("host AR channel in link capture", ar_times, "link capture");
+        no_changes("host ready or write valid in link capture", host_times, "link capture");
+        no_changes("ring output in link capture", ring_times, "link capture");
+        if (trace_times.size() > 0) begin
+            link_capture_time = trace_times[0];
+        end
+        if (trace_times.size() != 2) begin
+            report($sformatf("link capture moved the trace pipe on %0d clock edges, two pulses are due", trace_times.size()));
+        end else begin
+            if (edge_index(trace_times[1], link_rises) != edge_index(trace_times[0], link_rises) + 1) begin
+                report($sformatf("link capture pulses at %0.3f and %0.3f ns are not one clk_link period apart",
+                                 trace_times[0], trace_times[1]));
+            end
+            if (index >= 0 && trace_values[0] != stage_one) begin
+                report("first link capture pulse: trace output is not the word held in stage 1");
+            end
+            if (trace_values[1] != trace_input_at(trace_times[0])) begin
+                report("second link capture pulse: trace output is not the word taken on the first pulse");
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets bypass their synchronisers in test mode
+    // ------------------------------------------------------------------------
+
+    // No clock runs, so the flops behind each gated output keep their state
+    // and the output follows the reset port at once, both ways.
+    task automatic reset_bypass();
+        if (!trace_out_valid || !ring_out_valid || !host_rready || !host_bready) begin
+            report($sformatf("before the reset bypass trace_out_valid %b, ring_out_valid %b, host_rready %b, host_bready %b, all high expected",
+                             trace_out_valid, ring_out_valid, host_rready, host_bready));
+        end
+
+        rst_link_n = 1'b0;
+        #(0.01);
+        if (trace_out_valid || rx_credit || tx_valid) begin
+            report("test mode: trace_out_valid, rx_credit or tx_valid high with rst_link_n asserted");
+        end
+        #(5.0);
+        rst_link_n = 1'b1;
+        #(0.01);
+        if (!trace_out_valid) begin
+            report("test mode: trace_out_valid did not follow rst_link_n at its release");
+        end
+
+        rst_host_n = 1'b0;
+        #(0.01);
+        if (host_rready || host_bready || host_arvalid || host_awvalid || host_wvalid) begin
+            report("test mode: an AXI VALID or READY high with rst_host_n asserted");
+        end
+        #(5.0);
+        rst_host_n = 1'b1;
+        #(0.01);
+        if (!host_rready || !host_bready) begin
+            report("test mode: host_rready and host_bready did not follow rst_host_n at its release");
+        end
+
+        rst_ring_n = 1'b0;
+        #(0.01);
+        if (ring_out_valid) begin
+            report("test mode: ring_out_valid high with rst_ring_n asserted");
+        end
+        #(5.0);
+        rst_ring_n = 1'b1;
+        #(0.01);
+        if (!ring_out_valid) begin
+            report("test mode: ring_out_valid did not follow rst_ring_n at its release");
+        end
+        #(5.0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Link captures after the reset bypass
+    // ------------------------------------------------------------------------
+
+    // The releases in test mode reach the other domain's side at once too,
+    // so the reads still waiting on the host stay waiting and no flit leaves
+    // over the captures that follow.
+    task automatic captures_after_bypass(input int count);
+        clear_records();
+        recording = 1'b1;
+        repeat (count) begin
+            #(5.0);
+            scan_enable = 1'b1;
+            #(12.0);
+            scan_enable = 1'b0;
+            #(28.0);
+        end
+        recording = 1'b0;
+
+        changes_on("trace_out in link captures", trace_times, link_rises, "clk_link");
+        no_changes("rx_credit or tx_valid in link captures after the reset bypass", link_times, "link capture");
+        no_changes("host AR channel in link captures", ar_times, "link capture");
+        no_changes("host ready or write valid in link captures", host_times, "link capture");
+        no_changes("ring output in link captures", ring_times, "link capture");
+        if (trace_times.size() != 2 * count) begin
+            report($sformatf("%0d link captures moved the trace pipe on %0d clock edges, %0d are due",
+                             count, trace_times.size(), 2 * count));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Shift: every domain on clk_test
+    // ------------------------------------------------------------------------
+
+    // Shift moves the chains in a stitched netlist, so only the timing of
+    // each output change is checked here, not its value.
+    task automatic shift_all();
+        int edges;
+
+        scan_enable            = 1'b1;
+        own_trace_random_valid = 1'b1;
+        ring_stream            = 1'b1;
+        clear_records();
+        recording = 1'b1;
+        #(3.0);
+        test_clock_run = 1'b1;
+        edges = 0;
+        while (edges < 14) begin
+            @(negedge clk_test);
+            edges = edges + 1;
+            test_arready = (edges == 6);
+        end
+        stop_test_clock();
+        recording = 1'b0;
+
+        changes_on("trace_out in shift", trace_times, test_rises, "clk_test");
+        changes_on("ring output in shift", ring_times, test_rises, "clk_test");
+        changes_on("host AR channel in shift", ar_times, test_rises, "clk_test");
+        changes_on("host ready or write valid in shift", host_times, test_rises, "clk_test");
+        changes_on("rx_credit or tx_valid in shift", link_times, test_rises, "clk_test");
+        if (trace_times.size() < 10) begin
+            report($sformatf("trace output moved on only %0d of 14 clk_test edges in shift", trace_times.size()));
+        end
+        if (ring_times.size() == 0) begin
+            report("ring output did not move in shift");
+        end
+        if (ar_times.size() == 0) begin
+            report("host AR channel did not move in shift");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // The whole sequence, from functional mode back to functional mode
+    // ------------------------------------------------------------------------
+
+    task automatic test_modes(input logic [63:0] base);
+        logic [33:0] lines[$];
+
+        functional_without_test_clock();
+        for (int i = 0; i < 3; i++) begin
+            lines.push_back(make_line(16'h0C00 + i, 60 + i));
+        end
+        capture_host(lines);
+        capture_link();
+        reset_bypass();
+        captures_after_bypass(10);
+        shift_all();
+        leave_test_mode(base);
+        $display("test modes: captures at %0.3f and %0.3f ns", host_capture_time, link_capture_time);
+    endtask
+
+    // ========================================================================
     // Run selection, seeds and watchdogs
     // ========================================================================
 
@@ -2914,7 +3594,7 @@ module muang_cxl_tb;
 
     always @(posedge clk_link) begin
         if (expected.size() > 0 && link_cycle - last_response > 8000
-            && link_cycle - last_request_sent > 8000 && rst_link_n) begin
+            && link_cycle - last_request_sent > 8000 && rst_link_n && !link_paused) begin
             report($sformatf("watchdog: no response for 8000 cycles with %0d requests outstanding", expected.size()));
             verdict();
         end
