@@ -226,7 +226,10 @@ derived from that register and from a registered copy of the next entry's
 occupancy, so a freed entry is seen one cycle late. This costs a cycle only
 when the tracker is full. In the match cycle the request in the request
 register is compared with every valid entry, including one allocated in the
-previous cycle, and is given the next entry in ring order. Entries are
+previous cycle, and is given the next entry in ring order. The line compare
+itself is taken a cycle earlier, against the line that the request register
+loads next, and registered; an entry allocated in that cycle is compared
+with the request register's own line, which it takes. Entries are
 allocated and released in the same ring order, so release order is request
 order without an age matrix. A missed read that is kept for its joined reads
 holds its entry, and the receive buffer stalls while that entry is next in
@@ -383,6 +386,12 @@ through ``cxl_sync``. A write is issued on AW only once both its beats are in
 the host-side W FIFO, so a reset of the link side can never strand an
 accepted AW. SLVERR and DECERR on either R beat or on B make the response an
 error.
+
+The AR, AW and W channels drive their pins straight from an output
+register, with one skid word behind it. A word leaves its FIFO whenever the
+skid word is empty, so a low ready only holds the output register and fills
+the skid word. Back-to-back bursts therefore flow at one beat per cycle
+while ready stays high.
 
 Completion store
 ================

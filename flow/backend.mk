@@ -37,7 +37,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON),$(FLOW_SDC) $(ROUTE_ALLOW_OVERFLOW) $(ROUTE_CONGESTION_ITERATIONS))
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/4_cts.odb
 	$(call stage,flow/route.tcl,5_route)
 

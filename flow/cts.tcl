@@ -4,12 +4,9 @@
 
 read_db $::env(FLOW_BUILD)/3_scan_stitch.odb
 source flow/setup.tcl
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 
 set block [ord::get_db_block]
-
-# The platform's clock wire estimate is 51 ohm/um, M5 has 19
-set_wire_rc -clock -layer M5
 
 # Buffers that repair puts inside a trace fence join no group, so the
 # legaliser would push them out of the fence. They join its group instead.
@@ -43,9 +40,8 @@ proc join_fences {} {
 # Clock controllers beside their ports
 # ----------------------------------------------------------------------------
 
-# Each controller is the root of its domain and belongs next to its clock
-# port, inside the insertion budget. Placement pulls it towards the test
-# ports instead, so its cells are moved here, buffers left on its clock
+# Each controller is the root of its domain and was placed beside its clock
+# port by its floorplan region. Buffers that placement left on its clock
 # nets are taken out, and the tree builder buffers the rest.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
@@ -74,21 +70,10 @@ proc clock_side_buffers {net} {
     return $found
 }
 
-set core [$block getCoreArea]
-set row  [[lindex [$block getRows] 0] getSite]
 foreach {controller port} {u_link_clock clk_link u_host_clock clk_host} {
-    set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
-    set x [expr {([$box xMin] + [$box xMax]) / 2 - 3000}]
-    if {[$box yMin] > [$core yMax]} {
-        set y [expr {[$core yMax] - 4 * [$row getHeight]}]
-    } else {
-        set y [expr {[$core yMin] + [$row getHeight]}]
-    }
     set nets {}
     foreach inst [$block getInsts] {
         if {[string match $controller.* [$inst getName]]} {
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                     lappend nets [$iterm getNet]
@@ -104,11 +89,22 @@ foreach {controller port} {u_link_clock clk_link u_host_clock clk_host} {
             incr removed
         }
     }
-    puts "cts: $controller moved beside $port, $removed buffers on its nets taken out"
+    puts "cts: $removed buffers taken out on the nets of $controller"
 }
+# The controllers' own nets stay unbuffered, and each root gate is swapped
+# to the strongest OR2, since it drives the tree's root buffers.
+foreach root {u_link_clock.u_root u_host_clock.u_root} {
+    [$block findInst $root] swapMaster [[ord::get_db] findMaster OR2x6_ASAP7_75t_SL]
+}
+set controller_cells [get_cells {u_link_clock.* u_host_clock.*}]
+set_dont_touch $controller_cells
+set_dont_touch [get_nets {u_link_clock.* u_host_clock.*}]
+
 detailed_placement
 estimate_parasitics -placement
 repair_design
+unset_dont_touch $controller_cells
+unset_dont_touch [get_nets {u_link_clock.* u_host_clock.*}]
 
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree builder
@@ -140,6 +136,8 @@ clock_tree_synthesis \
     -buf_list               $clock_buffers \
     -root_buf               BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable \
+    -macro_clustering_size  2 \
+    -macro_clustering_max_diameter 30 \
     -balance_levels \
     -apply_ndr              none \
     -dont_use_dummy_load \
@@ -166,8 +164,9 @@ puts "cts: $removed buffers taken out between the clock ports and the controller
 # Macro clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Each macro takes the leaf of its own tree whose buffer stands nearest to
-# its clock pin, so it is clocked with the flops around it.
+# Each macro is hung on the net above the leaf buffer nearest its clock pin,
+# through a buffer of the leaf's own kind placed at the pin, so that it is
+# clocked at the leaf level with the flops around it.
 proc tree_root {net} {
     global clock_buffers
     set driver [$net getFirstOutput]
@@ -198,6 +197,7 @@ foreach net [$block getNets] {
     }
 }
 
+set macro_index 0
 foreach entry $macro_clocks {
     lassign $entry inst root
     lassign [[$inst findITerm clk] getAvgXY] found x y
@@ -211,17 +211,31 @@ foreach entry $macro_clocks {
             set best_distance $distance
         }
     }
-    [$inst findITerm clk] connect $best
-    puts [format "cts: %s clock on %s, %.1f um from its buffer" [$inst getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set name macro_clock_buffer_$macro_index
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block macro_clock_$macro_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    $buffer setLocation [expr {int($x) - [[$leaf_buffer getMaster] getWidth]}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr macro_index
+    puts [format "cts: %s clock by %s from %s, leaf buffer %.1f um away" [$inst getName] $name \
+        [$parent getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# Nets that feed only clock buffers form the trunk. They get double width
-# and spacing on the upper clock layers.
+# The trunk is the inner part of the two fast register trees: nets that a
+# tree buffer drives and that feed only tree buffers. The gated subtrees
+# stay on the default rule, since global routing gave up the rule on them
+# one net at a time in crowded places (GRT-0273).
 set tech [ord::get_db_tech]
 set dbu  [$tech getDbUnitsPerMicron]
 set widths {}
@@ -237,6 +251,9 @@ set trunk {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
+        continue
+    }
+    if {![regexp {^clkbuf_\d+_[\d_]*(f_)?(link|host)_clock} [[$driver getInst] getName]]} {
         continue
     }
     set inner 1
@@ -266,7 +283,7 @@ set_dont_touch [get_cells {u_link_clock.* u_host_clock.* u_ring_clock.*}]
 # Port budgets count from the mean clock arrival, so the constraints are
 # read again now that the tree is built.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 estimate_parasitics -placement
 
 report_clock_latency
@@ -280,7 +297,7 @@ report_clock_skew -hold
 # taken off if repair cannot work with it (ODB-0445).
 set repairs {
     {repair_timing -setup -repair_tns 0 -max_iterations 50 -max_utilization 75}
-    {repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 75}
+    {repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -max_utilization 75}
 }
 foreach repair $repairs {
     if {[catch {{*}$repair} message]} {

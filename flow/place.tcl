@@ -4,13 +4,17 @@
 
 read_db $::env(FLOW_BUILD)/3_place_global.odb
 source flow/setup.tcl
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Design repair
 # ----------------------------------------------------------------------------
+
+# The clock controllers and the ring clock mux stay as written. Timing
+# repair once cloned a controller's root gate, which split its clock net.
+set_dont_touch [get_cells {u_link_clock.* u_host_clock.* u_ring_clock.*}]
 
 repair_design
 
@@ -39,6 +43,7 @@ repair_timing -setup -repair_tns 100 -max_utilization 70
 
 detailed_placement -max_displacement $max_move
 check_placement
+unset_dont_touch [get_cells {u_link_clock.* u_host_clock.* u_ring_clock.*}]
 
 write_db $::env(FLOW_BUILD)/3_place.odb
 

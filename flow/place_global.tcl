@@ -152,6 +152,79 @@ foreach {fence ports} {trace_stage1 trace_in_* trace_stage2 trace_out_*} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock controllers beside their ports
+# ----------------------------------------------------------------------------
+
+# Each fast clock's controller is the root of its tree, so its cells are set
+# down in the rows next to its clock port (north centre for clk_link, south
+# centre for clk_host) and fixed there through global placement. A small
+# region fence in their place made the global placer diverge (GPL-0304).
+proc place_controller {prefix port} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set pin   [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    set x_start [expr {([$pin xMin] + [$pin xMax]) / 2 - 4000}]
+    set rows [lsort -command [list row_distance [$pin yMin]] [$block getRows]]
+
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match $prefix.* [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+
+    set placed 0
+    foreach row $rows {
+        set site_width [[$row getSite] getWidth]
+        set row_box [$row getBBox]
+        set y [$row_box yMin]
+        set x [expr {[$row_box xMin] + (($x_start - [$row_box xMin]) / $site_width) * $site_width}]
+        set taken {}
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$inst isPlaced] && [$box yMin] < [$row_box yMax] && [$box yMax] > $y} {
+                lappend taken [list [$box xMin] [$box xMax]]
+            }
+        }
+        while {[llength $cells] > 0 && $x < [$row_box xMax] - 8000} {
+            set inst [lindex $cells 0]
+            set width [[$inst getMaster] getWidth]
+            set clear 1
+            foreach span $taken {
+                if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+                    set clear 0
+                    set x [expr {[$row_box xMin] + (([lindex $span 1] - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+                    break
+                }
+            }
+            if {!$clear} {
+                continue
+            }
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend taken [list $x [expr {$x + $width}]]
+            set x [expr {$x + $width}]
+            set cells [lrange $cells 1 end]
+            incr placed
+        }
+        if {[llength $cells] == 0} {
+            break
+        }
+    }
+    puts "place_global: $placed cells of $prefix set beside $port"
+}
+
+proc row_distance {pin_y a b} {
+    set da [expr {abs([[$a getBBox] yMin] - $pin_y)}]
+    set db [expr {abs([[$b getBBox] yMin] - $pin_y)}]
+    return [expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}]
+}
+
+place_controller u_link_clock clk_link
+place_controller u_host_clock clk_host
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -161,6 +234,13 @@ global_placement \
     -density 0.60 \
     -pad_left 1 \
     -pad_right 1
+
+# The controllers may move again in legalisation and repair
+foreach inst [$block getInsts] {
+    if {[string match u_link_clock.* [$inst getName]] || [string match u_host_clock.* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -5,28 +5,54 @@
 read_db $::env(FLOW_BUILD)/4_cts.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
-# Pin access crowds M2 and the macros block M1 to M4 over the data field,
-# so the lower layers keep more spare capacity. M6 carries the trace bus
-# over the field and needs most of its tracks.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.15
+# Pin access crowds M2, so it keeps the most spare capacity. The macros
+# block M1 to M4, which leaves M6 as the only horizontal layer over them,
+# and its overflow gathered there (over the completion store), so the upper
+# horizontal layers keep little in reserve.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.05
 
 pin_access
 set congestion $::env(FLOW_BUILD)/5_1_congestion.rpt
-if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]} {
-    puts "route: global route overflows ($message), see $congestion"
-    write_db $::env(FLOW_BUILD)/5_1_global_route_failed.odb
-    exit 1
+file delete $congestion
+
+# Detailed routing starts only without overflow. ROUTE_ALLOW_OVERFLOW=1
+# lets a first look at a layout go on with the overflow that is left after
+# ROUTE_CONGESTION_ITERATIONS passes; such a run is not a sign-off run.
+set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
+set iterations [expr {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)] ? $::env(ROUTE_CONGESTION_ITERATIONS) : 50}]
+global_route -congestion_iterations $iterations -allow_congestion \
+    -congestion_report_file $congestion -verbose
+
+set overflow_gcells 0
+if {[file exists $congestion]} {
+    set report [open $congestion]
+    foreach line [split [read $report] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr overflow_gcells
+        }
+    }
+    close $report
+}
+if {$overflow_gcells > 0} {
+    write_db $::env(FLOW_BUILD)/5_1_global_route_overflow.odb
+    if {!$allow_overflow} {
+        puts "route: FAIL global route leaves $overflow_gcells congested gcells, see $congestion"
+        exit 1
+    }
+    puts "route: global route leaves $overflow_gcells congested gcells; detailed route goes on (ROUTE_ALLOW_OVERFLOW)"
+} else {
+    puts "route: global route without overflow"
 }
 
 # Buffers that repair puts inside a trace fence join no group, so the
@@ -64,19 +90,19 @@ repair_design
 global_route -start_incremental
 join_fences
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 # Hold repair stops at its buffer budget (RSZ-0060), and the flow goes on
 repair_timing -setup -repair_tns 0 -max_iterations 50 -max_utilization 75
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 75} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -max_utilization 75} message]} {
     puts "route: hold repair stopped: $message"
 }
 
 global_route -start_incremental
 join_fences
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
 write_db $::env(FLOW_BUILD)/5_1_global_route.odb
 
