@@ -644,8 +644,8 @@ the estimate, because the block is dominated by wide registers (receive
 buffer, both CRC pipelines, the transmit queue, the trace pipe, the host
 FIFOs and the tracker entries) and ASAP7 has no enable flop, so each loaded
 register costs a second cell. ``TRACKER_ENTRIES`` is therefore 24, the value
-nearest the plan, and the current RTL synthesises to 86,239 cells and
-30,516 µm², of which the macros take 18,162 µm² (run records 01 and 05).
+nearest the plan, and the current RTL synthesises to 86,140 cells and
+30,449 µm², of which the macros take 18,162 µm² (run records 01 and 08).
 Both counts lie under the ceiling of 100,000 cells.
 
 .. table:: Cells by unit

@@ -232,10 +232,11 @@ global_connect
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# The trunk is the inner part of the two fast register trees: nets that a
-# tree buffer drives and that feed only tree buffers. The gated subtrees
-# stay on the default rule, since global routing gave up the rule on them
-# one net at a time in crowded places (GRT-0273).
+# The trunk is the top of the two fast register trees: nets of the first
+# three levels that feed only tree buffers. Lower levels and the gated
+# subtrees stay on the default rule. Global routing gives up the rule one
+# net at a time where it is crowded (GRT-0273), with ten more passes for
+# each, and with every inner net on the rule it never finished.
 set tech [ord::get_db_tech]
 set dbu  [$tech getDbUnitsPerMicron]
 set widths {}
@@ -253,7 +254,7 @@ foreach net [$block getNets] {
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
         continue
     }
-    if {![regexp {^clkbuf_\d+_[\d_]*(f_)?(link|host)_clock} [[$driver getInst] getName]]} {
+    if {![regexp {^clkbuf_[0-2]_[\d_]*(f_)?(link|host)_clock} [[$driver getInst] getName]]} {
         continue
     }
     set inner 1

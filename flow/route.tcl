@@ -22,6 +22,20 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
 
+# Global routing gives up a net's rule where it is crowded, one net at a
+# time with ten more passes each (GRT-0273), which never finished here. The
+# trunk's rules are taken off for global routing and put back for detailed
+# routing, which spaces those few nets within their guides.
+set trunk_rules {}
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend trunk_rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+puts "route: [expr {[llength $trunk_rules] / 2}] trunk nets routed globally without their rule"
+
 pin_access
 set congestion $::env(FLOW_BUILD)/5_1_congestion.rpt
 file delete $congestion
@@ -124,6 +138,10 @@ if {[check_antennas -report_file $::env(FLOW_BUILD)/5_antenna.rpt] > 0} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+
+foreach {net rule} $trunk_rules {
+    $net setNonDefaultRule $rule
+}
 
 # The last iteration can be brought forward for a first look at a layout
 set last_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]

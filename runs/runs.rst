@@ -17,6 +17,8 @@ placement-estimated wires. The record of each run is in its own file.
    05   24 entries, pipelined  placement    -0.149     -44.0     --      --        --     33,849      05_pipelined_placement
    06   32 entries (run 02)    clock tree   -0.298     -457.1    -0.121  open      --     36,572      06_trial_clock_tree
    07   24 entries, pipelined  clock tree   -0.157     -43.1     -0.142  --        --     35,051      07_clock_tree
+   08   registered AXI pins    placement    -0.004     -0.048    --      --        --     33,812      08_registered_outputs_placement
+   09   registered AXI pins    clock tree   -0.052     -9.7      -0.123  --        --     35,794      09_clock_tree
    ===  =====================  ===========  =========  ========  ======  ========  =====  ==========  ===============
 
 .. table:: Function and own-check runs
