@@ -8,7 +8,7 @@
 
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: scan-stitch cts route final gds views clock-report scan-shift
+.PHONY: scan-stitch cts route final gds views clock-report scan-shift layout-image-final
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -37,7 +37,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON),$(FLOW_SDC) $(ROUTE_ALLOW_OVERFLOW) $(ROUTE_CONGESTION_ITERATIONS))
+	$(call stamp,$(FLOW_BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON),$(FLOW_SDC) $(ROUTE_ALLOW_OVERFLOW) $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR) $(DROUTE_END_ITER))
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/4_cts.odb
 	$(call stage,flow/route.tcl,5_route)
 
@@ -66,6 +66,13 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/gds.hash $(FLOW_BUILD)/6_final.odb
 	@grep -E "ERROR|WARNING" $(FLOW_BUILD)/6_gds.log | head -5 || true
 
 gds: $(FLOW_BUILD)/6_final.gds
+
+# Layout picture of the routed design
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.odb flow/layout_image.py
+	klayout -b -r flow/layout_image.py -rd layout=$(FLOW_BUILD)/6_final.def -rd png=$@ \
+		-rd platform=$(FLOW_HOME)/platforms/asap7 -rd routed=1
+
+layout-image-final: $(FLOW_BUILD)/6_final.png
 
 # ----------------------------------------------------------------------------
 # Hand-off views

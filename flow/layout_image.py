@@ -1,9 +1,9 @@
 # ============================================================================
-# layout_image.py  --  placed layout picture from a DEF
+# layout_image.py  --  layout picture from a DEF
 # ============================================================================
 
-# klayout -b -r flow/layout_image.py -rd layout=DEF -rd png=PNG -rd platform=DIR [-rd width=PIXELS]
-# (layout, png, platform and width arrive as globals from -rd)
+# klayout -b -r flow/layout_image.py -rd layout=DEF -rd png=PNG -rd platform=DIR [-rd width=PIXELS] [-rd routed=1]
+# (layout, png, platform, width and routed arrive as globals from -rd)
 
 import pya
 
@@ -36,6 +36,24 @@ for layer_index in view.cellview(0).layout().layer_indexes():
         node.frame_color = 0x203060
         node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
+# Signal and clock wiring of a routed layout, M2 to M7
+try:
+    show_wires = bool(int(routed))  # noqa: F821
+except NameError:
+    show_wires = False
+wire_colors = {"M2": 0x40a040, "M3": 0xc04040, "M4": 0x4060c0, "M5": 0xc0a020, "M6": 0x20a0a0, "M7": 0xa040a0}
+if show_wires:
+    for layer_index in view.cellview(0).layout().layer_indexes():
+        info = view.cellview(0).layout().get_info(layer_index)
+        metal = info.name.split(".")[0] if info.name else ""
+        if metal in wire_colors and not any(tag in info.name for tag in ("PIN", "LABEL", "BLK", "OBS", "SPNET", "VIA")):
+            node = pya.LayerPropertiesNode()
+            node.source = f"{info.name}@1"
+            node.fill_color = wire_colors[metal]
+            node.frame_color = wire_colors[metal]
+            node.dither_pattern = 1
+            view.insert_layer(view.end_layers(), node)
+
 view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")

@@ -98,25 +98,33 @@ proc join_fences {} {
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-repair_design
+# ROUTE_REPAIR=0 leaves the clock-tree stage's repair as it is and goes
+# straight on to detailed routing. Hold repair on global-route parasitics
+# ran for over 20 minutes on 9,513 endpoints without finishing a pass.
+set repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)}]
+if {$repair} {
+    estimate_parasitics -global_routing
+    repair_design
 
-global_route -start_incremental
-join_fences
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+    global_route -start_incremental
+    join_fences
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_iterations $iterations \
+        -congestion_report_file $congestion
 
-estimate_parasitics -global_routing
-# Hold repair stops at its buffer budget (RSZ-0060), and the flow goes on
-repair_timing -setup -repair_tns 0 -max_iterations 50 -max_utilization 75
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -max_utilization 75} message]} {
-    puts "route: hold repair stopped: $message"
+    estimate_parasitics -global_routing
+    # Hold repair stops at its buffer budget (RSZ-0060), and the flow goes on
+    repair_timing -setup -repair_tns 0 -max_iterations 50 -max_utilization 75
+    if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -max_utilization 75} message]} {
+        puts "route: hold repair stopped: $message"
+    }
+
+    global_route -start_incremental
+    join_fences
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_iterations $iterations \
+        -congestion_report_file $congestion
 }
-
-global_route -start_incremental
-join_fences
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
 write_db $::env(FLOW_BUILD)/5_1_global_route.odb
 
