@@ -8,7 +8,7 @@
 
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: scan-stitch cts route final gds views clock-report scan-shift layout-image-final
+.PHONY: scan-stitch cts global-route route final gds views clock-report scan-shift layout-image-final
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -37,9 +37,16 @@ cts: $(FLOW_BUILD)/4_cts.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON),$(FLOW_SDC) $(ROUTE_ALLOW_OVERFLOW) $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR) $(DROUTE_END_ITER))
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/4_cts.odb
-	$(call stage,flow/route.tcl,5_route)
+	$(call stamp,$(FLOW_BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON),$(FLOW_SDC) $(ROUTE_ALLOW_OVERFLOW) $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR))
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/4_cts.odb
+	$(call stage,flow/route.tcl,5_1_global_route)
+
+$(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/5_1_global_route.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON),$(DROUTE_END_ITER))
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detail_route.hash $(FLOW_BUILD)/5_1_global_route.odb
+	$(call stage,flow/detail_route.tcl,5_2_detail_route)
+
+global-route: $(FLOW_BUILD)/5_1_global_route.odb
 
 route: $(FLOW_BUILD)/5_route.odb
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl  --  global route, repair, antennas and detailed route
+# route.tcl  --  global route, repair and antennas
 # ============================================================================
 
 read_db $::env(FLOW_BUILD)/4_cts.odb
@@ -126,14 +126,6 @@ if {$repair} {
         -congestion_report_file $congestion
 }
 
-write_db $::env(FLOW_BUILD)/5_1_global_route.odb
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
@@ -143,25 +135,15 @@ if {[check_antennas -report_file $::env(FLOW_BUILD)/5_antenna.rpt] > 0} {
     repair_antennas -iterations 5 -ratio_margin 20
 }
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
+# The trunk gets its rule back for detailed routing
 foreach {net rule} $trunk_rules {
     $net setNonDefaultRule $rule
 }
 
-# The last iteration can be brought forward for a first look at a layout
-set last_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+write_db $::env(FLOW_BUILD)/5_1_global_route.odb
 
-set_thread_count $::env(THREADS)
-detailed_route \
-    -output_drc           $::env(FLOW_BUILD)/5_route_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    M7 \
-    -droute_end_iter      $last_iteration \
-    -verbose              1
-
-check_antennas -report_file $::env(FLOW_BUILD)/5_antenna.rpt
-
-write_db $::env(FLOW_BUILD)/5_route.odb
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
