@@ -19,6 +19,7 @@ placement-estimated wires. The record of each run is in its own file.
    07   24 entries, pipelined  clock tree   -0.157     -43.1     -0.142  --        --     35,051      07_clock_tree
    08   registered AXI pins    placement    -0.004     -0.048    --      --        --     33,812      08_registered_outputs_placement
    09   registered AXI pins    clock tree   -0.052     -9.7      -0.123  --        --     35,794      09_clock_tree
+   10   registered AXI pins    route        -0.217     -122.0    -0.116  841       --     35,794      10_first_route
    ===  =====================  ===========  =========  ========  ======  ========  =====  ==========  ===============
 
 .. table:: Function and own-check runs

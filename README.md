@@ -15,36 +15,44 @@ macros and about 86,000 synthesised cells.
 
 ## Status
 
-The block is **not signed off**. No whole `signoff run` has been made on
-the current RTL, because the pipelined RTL has been taken through placement
-and the clock tree but not yet routed; every check that needs the routed
-database stands in `signoff/pending` with its reason. The RTL is not frozen.
+The block is **not signed off**. The trial placement meets its bar (run
+08), the clock trees miss their insertion and skew limits (run 09), and the
+first routing of this RTL (run 10) went on to detailed routing with
+global-route overflow left, as a first look. No whole `signoff run` has been
+made on this RTL yet. Every miss stands in `signoff/pending` with its
+figure and cause.
+
+**RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
+`rtl/` needs a reason from a report, a review finding or a failing test,
+named in its commit message. The outline at freeze is a core of
+278.64 x 208.98 um (0.531 at the floorplan) in a die of 280.80 x 211.14 um,
+59,288 um2.
 
 The table gives the specification's targets against the latest measured
 figures, with the run that made each one. Bench and function figures come
 from `signoff run --only lock,design,bench,mutants,coverage` on commit
-ed40d5d; layout figures from runs 05 and 07 (RTL of ed40d5d, front-end
-scripts of 87da28b, back-end scripts of 2115264).
-Figures that rest on the fakeram views are estimates, because those views
-have typical timing only.
+32b3cc0 (RTL of 216be0a). Layout figures come from runs 08 and 09, with
+the flow of commit e991dfb. Figures that rest on the fakeram views are
+estimates, because those views have typical timing only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Read-hit stream | at least 1000 flits per 1000 cycles | 1000 | bench, workload |
 | Read-hit latency | at most 13 link cycles | 13 (slot 3; slot 0 takes 10) | bench, workload |
 | Bench runs | all pass | 12 of 12, test-mode bench 2 of 2 | signoff bench |
-| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 95% (19 of 20); 83% by the main bench alone | signoff mutants |
-| Coverage | 90% lines and branches | 99.8% lines, 99.3% branches | signoff coverage |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.149 ns after placement (ideal clocks), -0.157 ns after the clock tree (estimates) | runs 05, 07 |
-| Hold | slack at least 0 | -0.142 ns after the clock tree, placement parasitics (hold repair stopped at its budget) | run 07 |
-| Clock insertion delay | at most 350 ps | 540 ps clk_link, 411 ps clk_host | run 07 |
-| Skew per fast domain | at most 80 ps | 234 ps clk_link, 81 ps clk_host | run 07 |
-| SLVT share | at most 25% of cells | 8.6% after the clock tree | run 07 |
+| Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | signoff mutants |
+| Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | signoff coverage |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.004 ns after placement (ideal clocks); -0.052 ns after the clock tree (estimates) | runs 08, 09 |
+| Trial placement | WNS no worse than -0.050 ns | -0.004 ns, TNS -0.048 ns | run 08 |
+| Hold | slack at least 0 | -0.123 ns after the clock tree, placement parasitics, 16,296 hold buffers | run 09 |
+| Clock insertion delay | at most 350 ps | 501 ps clk_link, 402 ps clk_host (latest sink, stage report) | run 09 |
+| Skew per fast domain | at most 80 ps | about 130 ps between flops of clk_link (stage report) | run 09 |
+| SLVT share | at most 25% of cells | 8.6% after the clock tree of run 07; not yet measured on run 09 | run 07 |
 | Static IR drop | at most 3% per rail | not yet measured | |
-| Cells | about 50,000 planned, ceiling 100,000 | 86,239 synthesised, 103,584 placed (with 9,311 taps) | run 05 |
-| Outline | 4:3, 53% at the floorplan | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um (59,289 um2, not yet frozen) | run 05 |
-| Routing layers | M1 to M7 | set in the flow; not yet routed | |
-| Setup and hold in shift and capture | met | not yet timed after placement; early sign-off passes sdc, constrained and exceptions in all modes | CI |
+| Cells | about 50,000 planned, ceiling 100,000 | 86,140 synthesised, 103,931 placed (with 9,311 taps) | run 08 |
+| Outline | 4:3, 53% at the floorplan | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | run 08 |
+| Routing layers | M1 to M7 | global route on M2 to M7 leaves 434 congested gcells (overflow 841) | run 10 |
+| Setup and hold in shift and capture | met | not yet timed on a routed database; early sign-off passes sdc, constrained and exceptions in all modes | CI |
 
 ## Tools
 
@@ -60,7 +68,7 @@ The test command, run by `.ci/run` on every landing:
 
     make ci
 
-It runs `signoff run signoff/muang_cxl.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/muang_cxl.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement (which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan and
@@ -72,13 +80,18 @@ scan check.
 | `make test-modes` | the test-mode bench (shift, capture, reset bypass) |
 | `make model` | the Murphi models and the reference model's self-test |
 | `make synth`, `make floorplan`, `make place` | synthesis and the front-end stages |
-| `make cts`, `make route`, `make final`, `make gds` | the back-end stages |
+| `make cts`, `make global-route`, `make route`, `make final`, `make gds` | the back-end stages |
+| `make layout-image`, `make layout-image-final` | pictures of the placed and the routed layout |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make signoff` | every stage from a clean checkout, then `signoff run` and the own checks |
 
 Each stage saves its database under `build/flow/` and runs again only when
-the content of one of its inputs changes. `THREADS` (default 8) pins the
-thread count.
+the content of one of its inputs or settings changes. `THREADS` (default 8)
+pins the thread count. Global routing fails on overflow. For a first look
+at a layout, `ROUTE_ALLOW_OVERFLOW=1` lets detailed routing go on after
+`ROUTE_CONGESTION_ITERATIONS` passes, `ROUTE_REPAIR=0` skips repair on
+global-route parasitics and `DROUTE_END_ITER` brings the last detailed
+routing pass forward. Such a run is not a sign-off run.
 
 ## Contents
 
