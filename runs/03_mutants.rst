@@ -58,6 +58,20 @@ write to a cached line over 32 rounds so that it lands on every entry.
 Open
 ====
 
-At a release only the main bench counts, and it catches 24 of 30 alone
-(80%, bar 85%). The test-mode checks must move into one of the main bench's
-twelve runs before a release.
+At a release only the main bench counts, and it caught 24 of 30 alone
+(80%, bar 85%). The test-mode checks have since moved into the main bench's
+ring run, and an LRU check into its ordering run. On the RTL of commit
+216be0a, signoff run --only lock,design,bench,mutants,coverage (commit
+32b3cc0) gives:
+
+.. code-block:: text
+
+   note: all: 96.7% by the design's own bench alone, which is what binds at a release
+   note: survivor 13 (all): rtl/cxl_sync.sv:16: u_host_port.u_w_fifo.u_write_gray_sync.q[0] inverted (Yosys's $dff, pin Q, bit 0 of 4)
+   note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   note: survivor 96 (control): rtl/cxl_tracker.sv:139: u_tracker.sweep[5] stuck at 1
+
+Survivor 13 is the equivalent W FIFO pointer bit described above. Survivor
+96 is not proven equivalent. From the RTL it ends a cut-off write in entry
+0 one cycle earlier, and no test at the ports has been found that tells
+the two apart, so it stays listed as a weakness of the bench.

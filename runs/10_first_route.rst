@@ -11,7 +11,10 @@ Run 09's second clock tree was routed with the route stage of commit
 a02e4b9 and the detailed route stage of commit 7466318, on twelve
 threads. This is a first look at the layout, not a sign-off route: global
 routing did not clear its overflow, and the run went on with the settings
-below.
+below. Detailed routing was stopped during its eleventh pass, with 1,690
+violations left, because its passes had slowed to ten minutes each while
+the count fell by under 3% a pass. No routed database, GDS or whole
+sign-off run came of it.
 
 .. code-block:: text
 
@@ -33,12 +36,25 @@ Global route, after ten passes beyond the first:
    worst slack max -217.37
    worst slack min -116.46
 
-Detailed route, violations after each of the first passes:
+Detailed route, violations and time of each pass:
 
-.. code-block:: text
+.. table:: Detailed routing passes
 
-   [INFO DRT-0199]   Number of violations = 45623.
-   [INFO DRT-0199]   Number of violations = 9603.
+   ====  ==========  =============
+   Pass  Violations  Time (min)
+   ====  ==========  =============
+   0     45,623      10.6
+   1     9,603       10.1
+   2     7,650       6.5
+   3     2,408       4.8
+   4     2,102       3.7
+   5     2,036       4.1
+   6     1,829       3.9
+   7     1,767       3.9
+   8     1,736       5.3
+   9     1,690       10.3
+   10    stopped     --
+   ====  ==========  =============
 
 Diagnosis
 =========
@@ -75,7 +91,9 @@ back only just before detailed routing.
 Open
 ====
 
-Global routing must end without overflow before a sign-off route. The
+The violations that remained were not read by layer or place before the
+run was stopped; they are expected where global routing overflowed. Global
+routing must end without overflow before a sign-off route. The
 hold buffers are the largest single demand, and they follow from the
 clock tree's spread (run 09), so the tree comes first. Then the channel
 between the completion store macros and the space above them need less

@@ -5,7 +5,9 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. Slack
 is at SS in functional mode, in ns, with 5% OCV and the specification's
 uncertainties; until the clock tree is built it is read with ideal clocks and
-placement-estimated wires. The record of each run is in its own file.
+placement-estimated wires, and in run 10 on global-route parasitics. Run
+10's DRC figure is the detailed router's violation count when it was
+stopped. The record of each run is in its own file.
 
 .. table:: Flow runs
 
@@ -19,7 +21,7 @@ placement-estimated wires. The record of each run is in its own file.
    07   24 entries, pipelined  clock tree   -0.157     -43.1     -0.142  --        --     35,051      07_clock_tree
    08   registered AXI pins    placement    -0.004     -0.048    --      --        --     33,812      08_registered_outputs_placement
    09   registered AXI pins    clock tree   -0.052     -9.7      -0.123  --        --     35,794      09_clock_tree
-   10   registered AXI pins    route        -0.217     -122.0    -0.116  841       --     35,794      10_first_route
+   10   registered AXI pins    route        -0.217     -122.0    -0.116  841       1,690  35,794      10_first_route
    ===  =====================  ===========  =========  ========  ======  ========  =====  ==========  ===============
 
 .. table:: Function and own-check runs

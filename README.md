@@ -18,8 +18,9 @@ macros and about 86,000 synthesised cells.
 The block is **not signed off**. The trial placement meets its bar (run
 08), the clock trees miss their insertion and skew limits (run 09), and the
 first routing of this RTL (run 10) went on to detailed routing with
-global-route overflow left, as a first look. No whole `signoff run` has been
-made on this RTL yet. Every miss stands in `signoff/pending` with its
+global-route overflow left, as a first look, and was stopped after ten
+passes with 1,690 violations. There is no routed database or GDS of this
+RTL, and no whole `signoff run` has been made on it yet. Every miss stands in `signoff/pending` with its
 figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
@@ -51,7 +52,7 @@ estimates, because those views have typical timing only.
 | Static IR drop | at most 3% per rail | not yet measured | |
 | Cells | about 50,000 planned, ceiling 100,000 | 86,140 synthesised, 103,931 placed (with 9,311 taps) | run 08 |
 | Outline | 4:3, 53% at the floorplan | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | run 08 |
-| Routing layers | M1 to M7 | global route on M2 to M7 leaves 434 congested gcells (overflow 841) | run 10 |
+| Routing | M1 to M7, no overflow, DRC clean | global route on M2 to M7 leaves 434 congested gcells (overflow 841); detailed route stopped after ten passes with 1,690 violations, no GDS | run 10 |
 | Setup and hold in shift and capture | met | not yet timed on a routed database; early sign-off passes sdc, constrained and exceptions in all modes | CI |
 
 ## Tools
