@@ -5,6 +5,11 @@
 include = ["signoff/muang_cxl.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# The constraint audit traces every port of the routed design, one bit at a
+# time where an exception reaches only some bits of a bus; at 100,000 cells
+# it had not finished in the default 60 minutes (run 12c).
+patience = 8
+
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/6_final.odb"
@@ -136,7 +141,7 @@ stage  = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched in the layout"
 
 # ----------------------------------------------------------------------------
-# Constant outputs
+# Constant outputs, unread inputs and latches
 # ----------------------------------------------------------------------------
 
 [[allow]]
@@ -144,9 +149,26 @@ what   = "constant_output"
 names  = ["host_awlen", "host_arlen"]
 reason = "every AXI burst is one line of two beats, so AxLEN is always 1"
 
+[[allow]]
+what   = "unread_input"
+names  = ["host_bresp[0]", "host_rresp[0]"]
+reason = "SLVERR and DECERR both set bit 1 and give the same error response, and the port issues no exclusive access, so bit 0 (EXOKAY against OKAY, DECERR against SLVERR) changes nothing"
+
+[[allow]]
+what   = "latch"
+names  = ["u_link_clock.u_test_latch", "u_host_clock.u_test_latch"]
+reason = "each clock controller's test-select latch is open while clk_test is low, so a scan_enable change never cuts or adds a clk_test edge at the root gate"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func", "capture"]
+reason = "with scan_enable low each scan_out shows the last flop of its chain and nothing samples it; shift mode times every chain on clk_test alone"
 
 [[crossing]]
 scheme = "reset"
@@ -176,11 +198,12 @@ plusargs = ["+seed=1", "+seed=2"]
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_host_port.u_ar_fifo.write_gray", "u_host_port.u_ar_fifo.read_gray", "u_host_port.u_ar_fifo.read_binary[3]",
-          "u_host_port.u_aw_fifo.write_gray", "u_host_port.u_aw_fifo.read_gray", "u_host_port.u_aw_fifo.write_binary[3]",
+from   = ["u_host_port.u_ar_fifo.write_gray", "u_host_port.u_ar_fifo.read_gray",
+          "u_host_port.u_aw_fifo.write_gray", "u_host_port.u_aw_fifo.read_gray",
           "u_host_port.u_w_fifo.write_gray", "u_host_port.u_w_fifo.read_gray",
-          "u_host_port.u_r_fifo.write_gray", "u_host_port.u_r_fifo.read_gray", "u_host_port.u_r_fifo.write_binary[3]", "u_host_port.u_r_fifo.read_binary[3]",
-          "u_host_port.u_b_fifo.write_gray", "u_host_port.u_b_fifo.read_gray"]
+          "u_host_port.u_r_fifo.write_gray", "u_host_port.u_r_fifo.read_gray",
+          "u_host_port.u_b_fifo.write_gray", "u_host_port.u_b_fifo.read_gray",
+          "u_host_port.u_*_fifo.*_binary[3]"]
 gated_by = ["u_host_port.holding", "u_host_port.link_ready"]
 reason = "Gray-coded FIFO pointers through cxl_sync; synthesis shares each pointer's top bit between its binary and Gray registers, and the link end is also cleared by link_ready, in test mode by the host side's holding state"
 
@@ -192,7 +215,7 @@ reason = "request and acknowledge levels of the ring handshakes, and the host si
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_host_port.holding", "u_host_reset.sync_n", "u_link_reset.sync_n"]
+from   = ["u_host_port.holding", "u_host_reset.sync_n", "u_link_port_reset.sync_n"]
 modes  = ["func"]
 reason = "each domain's reset reaches the other domain's FIFO ends through a cxl_reset_sync there"
 
@@ -204,9 +227,9 @@ reason = "in test mode every reset synchroniser is bypassed, and the reset state
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_host_port.u_ar_fifo.g_word[*].word_data", "u_host_port.u_aw_fifo.g_word[*].word_data",
-          "u_host_port.u_w_fifo.g_word[*].word_data", "u_host_port.u_r_fifo.g_word[*].word_data",
-          "u_host_port.u_b_fifo.g_word[*].word_data"]
+from   = ["u_host_port.u_ar_fifo.g_slot[*].slot_data", "u_host_port.u_aw_fifo.g_slot[*].slot_data",
+          "u_host_port.u_w_fifo.g_slot[*].slot_data", "u_host_port.u_r_fifo.g_slot[*].slot_data",
+          "u_host_port.u_b_fifo.g_slot[*].slot_data"]
 reason = "FIFO words are read only at slots that the synchronised write pointer shows as filled"
 
 [[crossing]]
