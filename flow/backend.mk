@@ -8,7 +8,7 @@
 
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: scan-stitch cts global-route route final gds views clock-report scan-shift layout-image-final
+.PHONY: scan-stitch cts global-route route eco final gds views clock-report scan-shift layout-image-final
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -26,7 +26,7 @@ scan-stitch: $(FLOW_BUILD)/3_scan_stitch.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/3_scan_stitch.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/3_scan_stitch.odb flow/cts.tcl flow/clock_gates.tcl $(FLOW_BUILD)/scan_chains.txt $(FLOW_COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_BUILD)/3_scan_stitch.odb flow/cts.tcl flow/clock_gates.tcl flow/repair.tcl $(FLOW_BUILD)/scan_chains.txt $(FLOW_COMMON),$(FLOW_SDC))
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/3_scan_stitch.odb
 	$(call stage,flow/cts.tcl,4_cts)
 
@@ -37,7 +37,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON),$(FLOW_SDC) $(ROUTE_ALLOW_OVERFLOW) $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR))
+	$(call stamp,$(FLOW_BUILD)/4_cts.odb flow/route.tcl flow/repair.tcl $(FLOW_COMMON),$(FLOW_SDC) $(ROUTE_ALLOW_OVERFLOW) $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR))
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/4_cts.odb
 	$(call stage,flow/route.tcl,5_1_global_route)
 
@@ -50,13 +50,22 @@ global-route: $(FLOW_BUILD)/5_1_global_route.odb
 
 route: $(FLOW_BUILD)/5_route.odb
 
+# Repair on the routed database's extracted parasitics, and the changed nets
+# routed again
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/repair.tcl $(FLOW_COMMON),$(FLOW_SDC) $(DROUTE_END_ITER))
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/5_route.odb
+	$(call stage,flow/eco.tcl,5_3_eco)
+
+eco: $(FLOW_BUILD)/5_eco.odb
+
 # ----------------------------------------------------------------------------
 # Final database, DEF and netlist
 # ----------------------------------------------------------------------------
 
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/5_route.odb flow/final.tcl $(FLOW_COMMON),)
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_eco.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/5_eco.odb flow/final.tcl flow/grid.tcl $(FLOW_COMMON),)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/5_eco.odb
 	$(call stage,flow/final.tcl,6_final)
 
 final: $(FLOW_BUILD)/6_final.odb

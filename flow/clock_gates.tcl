@@ -37,7 +37,29 @@ proc clock_gate_split {sinks parts} {
 
 # Clones every clock gate whose gated net has more than $max_sinks sinks.
 # Returns the number of copies made.
-proc clone_clock_gates {max_sinks master_name} {
+# A group wider than max_span (width plus height, in DBU) is halved again
+# across its wider spread, so that each copy drives its flops over short
+# wires: groups of equal size alone left one copy with sinks over
+# 108 x 86 um, 60 ps later than the rest of the tree.
+proc clock_gate_compact {group max_span} {
+    set xs {}
+    set ys {}
+    foreach sink $group {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {$span <= $max_span || [llength $group] <= 1} {
+        return [list $group]
+    }
+    set halves [clock_gate_split $group 2]
+    return [concat [clock_gate_compact [lindex $halves 0] $max_span] \
+                   [clock_gate_compact [lindex $halves 1] $max_span]]
+}
+
+proc clone_clock_gates {max_sinks master_name {max_span_um 0}} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
@@ -62,6 +84,14 @@ proc clone_clock_gates {max_sinks master_name} {
         set parts [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
         set name [$gate getName]
         set groups [clock_gate_split $sinks $parts]
+        if {$max_span_um > 0} {
+            set max_span [expr {$max_span_um * [$block getDbUnitsPerMicron]}]
+            set compact {}
+            foreach group $groups {
+                lappend compact {*}[clock_gate_compact $group $max_span]
+            }
+            set groups $compact
+        }
         set index 0
         foreach group $groups {
             set sx 0.0

@@ -8,52 +8,7 @@ read_flow_sdc
 
 set block [ord::get_db_block]
 
-# Buffers that repair puts inside a trace fence join no group, so the
-# legaliser would push them out of the fence. They join its group instead.
-proc join_fences {} {
-    set block [ord::get_db_block]
-    set fences {}
-    foreach region [$block getRegions] {
-        set group [lindex [$region getGroups] 0]
-        foreach box [$region getBoundaries] {
-            # A fence takes new cells only up to 80% of its area, so that
-            # the legaliser can still place it (DPL-0036 when full); the rest
-            # is legalised just outside it.
-            set room [expr {0.8 * double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
-            foreach inst [$group getInsts] {
-                set master [$inst getMaster]
-                set room [expr {$room - double([$master getWidth]) * [$master getHeight]}]
-            }
-            lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax] $room]
-        }
-    }
-    set joined 0
-    set left_out 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set index 0
-        foreach fence $fences {
-            lassign $fence group x0 y0 x1 y1 room
-            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                set master [$inst getMaster]
-                set area [expr {double([$master getWidth]) * [$master getHeight]}]
-                if {$area <= $room} {
-                    $group addInst $inst
-                    lset fences $index 5 [expr {$room - $area}]
-                    incr joined
-                } else {
-                    incr left_out
-                }
-                break
-            }
-            incr index
-        }
-    }
-    puts "join_fences: $joined new cells joined a trace fence, $left_out left outside a full one"
-}
+source flow/repair.tcl
 
 # ----------------------------------------------------------------------------
 # Clock controllers beside their ports
@@ -127,10 +82,11 @@ set_dont_touch [get_nets {u_link_clock.* u_host_clock.*}]
 # whole clk_link register tree by a chain of seven buffers to match the
 # gated branches, and about 14,000 endpoints missed hold before repair
 # (run 09). Copies of at most 24 flops each make every gated net one leaf
-# cluster. ICGx4 drives such a cluster with a clock-pin slew near that of
-# the tree's own leaf buffers.
+# cluster, and each copy's flops lie within 40 um (width plus height), so
+# that ICGx4 drives them over short wires with a clock-pin slew near that
+# of the tree's own leaf buffers.
 source flow/clock_gates.tcl
-clone_clock_gates 24 ICGx4_ASAP7_75t_SL
+clone_clock_gates 24 ICGx4_ASAP7_75t_SL 40
 global_connect
 
 detailed_placement
@@ -138,6 +94,9 @@ estimate_parasitics -placement
 repair_design
 unset_dont_touch $controller_cells
 unset_dont_touch [get_nets {u_link_clock.* u_host_clock.*}]
+# test_mode's nets reach the controllers' scan synchronisers, whose pins
+# are dont_touch above (RSZ-3006), so they are repaired once that is lifted
+repair_design_all
 
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree builder
@@ -173,8 +132,23 @@ foreach root {u_link_clock.u_root u_host_clock.u_root} {
     lappend root_places $root [[$block findInst $root] getLocation]
 }
 
+# Trees are built on the three root nets alone. Each gate copy drives its
+# flops directly, without the two buffer levels that the tree builder put
+# below every copy, and the register tree no longer waits for those levels:
+# on run 12c's placement the clk_link sinks came to 290 to 373 ps, against
+# 333 to 422 ps with the gated nets buffered.
+set tree_roots {}
+foreach {name pin} {u_link_clock.u_root Y u_host_clock.u_root Y u_ring_clock.u_mux Y} {
+    lappend tree_roots [[[$block findInst $name] findITerm $pin] getNet]
+}
+set tree_root_names {}
+foreach net $tree_roots {
+    lappend tree_root_names [$net getName]
+}
+
 repair_clock_inverters
 clock_tree_synthesis \
+    -clk_nets               $tree_root_names \
     -buf_list               $clock_buffers \
     -root_buf               BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable \

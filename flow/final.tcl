@@ -2,8 +2,23 @@
 # final.tcl  --  fill, supplies and the final database
 # ============================================================================
 
-read_db $::env(FLOW_BUILD)/5_route.odb
+read_db $::env(FLOW_BUILD)/5_eco.odb
 source flow/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Power grid drawn again
+# ----------------------------------------------------------------------------
+
+# The grid is drawn again from its definition in flow/grid.tcl, so that a
+# change to the mesh on M8 and M9, which no signal uses, needs no new
+# placement or routing. The layers below come out as the grid stage drew
+# them: on run 12c's routed database every layer and cut layer of the
+# redrawn grid held the same number of shapes as before.
+source flow/grid.tcl
+pdngen -ripup
+pdngen -reset
+define_grid
+pdngen
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -100,7 +100,7 @@ $(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/pins.hash $(FLOW_BUILD)/2_2_macros.odb
 
 # Taps and power grid
 $(FLOW_BUILD)/pdn.hash: $(FLOW_BUILD)/2_3_pins.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/2_3_pins.odb flow/pdn.tcl $(FLOW_COMMON),)
+	$(call stamp,$(FLOW_BUILD)/2_3_pins.odb flow/pdn.tcl flow/grid.tcl $(FLOW_COMMON),)
 $(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/pdn.hash $(FLOW_BUILD)/2_3_pins.odb
 	$(call stage,flow/pdn.tcl,2_4_pdn)
 

@@ -69,64 +69,21 @@ if {$overflow_gcells > 0} {
     puts "route: global route without overflow"
 }
 
-# Buffers that repair puts inside a trace fence join no group, so the
-# legaliser would push them out of the fence. They join its group instead.
-proc join_fences {} {
-    set block [ord::get_db_block]
-    set fences {}
-    foreach region [$block getRegions] {
-        set group [lindex [$region getGroups] 0]
-        foreach box [$region getBoundaries] {
-            # A fence takes new cells only up to 80% of its area, so that
-            # the legaliser can still place it (DPL-0036 when full); the rest
-            # is legalised just outside it.
-            set room [expr {0.8 * double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
-            foreach inst [$group getInsts] {
-                set master [$inst getMaster]
-                set room [expr {$room - double([$master getWidth]) * [$master getHeight]}]
-            }
-            lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax] $room]
-        }
-    }
-    set joined 0
-    set left_out 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set index 0
-        foreach fence $fences {
-            lassign $fence group x0 y0 x1 y1 room
-            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                set master [$inst getMaster]
-                set area [expr {double([$master getWidth]) * [$master getHeight]}]
-                if {$area <= $room} {
-                    $group addInst $inst
-                    lset fences $index 5 [expr {$room - $area}]
-                    incr joined
-                } else {
-                    incr left_out
-                }
-                break
-            }
-            incr index
-        }
-    }
-    puts "join_fences: $joined new cells joined a trace fence, $left_out left outside a full one"
-}
+source flow/repair.tcl
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
 # ROUTE_REPAIR=0 leaves the clock-tree stage's repair as it is and goes
-# straight on to detailed routing. Hold repair on global-route parasitics
-# ran for over 20 minutes on 9,513 endpoints without finishing a pass.
+# straight on to detailed routing. Hold is not repaired here: on global-route
+# parasitics hold repair ran for over 20 minutes on 2,534 endpoints without
+# finishing a pass (run 12d). The eco stage repairs it on the parasitics
+# extracted from the routed wires.
 set repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)}]
 if {$repair} {
     estimate_parasitics -global_routing
-    repair_design
+    repair_design_all
 
     global_route -start_incremental
     join_fences
@@ -135,13 +92,7 @@ if {$repair} {
         -congestion_report_file $congestion
 
     estimate_parasitics -global_routing
-    # The kit's hold buffers serve as in the clock-tree stage
-    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-    # Hold repair stops at its buffer budget (RSZ-0060), and the flow goes on
     repair_timing -setup -repair_tns 0 -max_iterations 50 -max_utilization 75
-    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -max_utilization 75} message]} {
-        puts "route: hold repair stopped: $message"
-    }
 
     global_route -start_incremental
     join_fences

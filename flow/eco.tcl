@@ -1,0 +1,199 @@
+# ============================================================================
+# eco.tcl  --  repair on the routed database, and the changed nets routed again
+# ============================================================================
+
+# The routed database is timed on parasitics extracted from its wires. Slew,
+# capacitance, setup and hold are repaired there; only new and resized cells
+# are legalised, and only the nets whose pins changed or moved are routed
+# again.
+
+read_db $::env(FLOW_BUILD)/5_route.odb
+source flow/setup.tcl
+source flow/repair.tcl
+set ::clock_tree_built 1
+read_flow_sdc
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ----------------------------------------------------------------------------
+# Routed parasitics
+# ----------------------------------------------------------------------------
+
+# The technology LEF gives the cuts no resistance. Each via layer gets the
+# extraction rules' figure per cut, in ohms.
+proc extract_routed {spef} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    if {![info exists ::eco_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::eco_corner X
+    }
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+proc report_eco {when} {
+    puts "eco: $when"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+    report_tns -min
+    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# Nets that repair changes are estimated from placement; every other net
+# keeps its extracted parasitics.
+estimate_parasitics -placement
+extract_routed $::env(FLOW_BUILD)/5_3_eco_before.spef
+report_eco "routed, before repair"
+
+# ----------------------------------------------------------------------------
+# Cells and connections before repair
+# ----------------------------------------------------------------------------
+
+proc eco_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+proc eco_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+set cells_before [eco_cells]
+set pins_before  [eco_pins]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance first, since routed wires are longer than placement
+# estimated them; then setup, then hold with the kit's hold buffers, as in
+# the clock-tree stage. Hold repair keeps the setup slack it finds.
+repair_design_all -max_utilization 75
+repair_timing -setup -repair_tns 100 -max_utilization 75 -verbose
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -max_utilization 75 -verbose} message]} {
+    puts "eco: hold repair stopped: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Legalise new and resized cells only
+# ----------------------------------------------------------------------------
+
+# Unchanged cells are locked, so that the legaliser moves only the cells
+# that repair added or resized, and their neighbours keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+        continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+join_fences
+if {[catch {detailed_placement} message]} {
+    puts "eco: legalisation failed ($message); again with a reach of 2000 sites and 400 rows"
+    detailed_placement -max_displacement {2000 400}
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+
+# A net is routed again when its pins changed, or when one of its cells is
+# new, resized or moved.
+set cells_after [eco_cells]
+set pins_after  [eco_pins]
+set touched_cells [dict create]
+dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+        dict set touched_cells $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: [dict size $touched_cells] cells new, resized or moved; $rerouted routed nets to route again"
+
+# ----------------------------------------------------------------------------
+# Route the changes
+# ----------------------------------------------------------------------------
+
+# Incremental global routing on a database read from disk stopped in
+# repair (GRT-0703, a pin without a segment). The whole design is routed
+# globally again instead, which gives the nets without wires their guides;
+# detailed routing keeps the wires of every other net. The trunk's rules are
+# off for global routing, as in the global-route stage.
+set trunk_rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend trunk_rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+global_route -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $::env(FLOW_BUILD)/5_3_eco_congestion.rpt
+foreach {net rule} $trunk_rules {
+    $net setNonDefaultRule $rule
+}
+
+set last_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+detailed_route \
+    -output_drc      $::env(FLOW_BUILD)/5_3_eco_drc.rpt \
+    -droute_end_iter $last_iteration \
+    -verbose         1
+check_antennas -report_file $::env(FLOW_BUILD)/5_3_eco_antenna.rpt
+
+write_db $::env(FLOW_BUILD)/5_eco.odb
+
+# ----------------------------------------------------------------------------
+# Routed timing after repair
+# ----------------------------------------------------------------------------
+
+extract_routed $::env(FLOW_BUILD)/5_3_eco_after.spef
+report_eco "routed, after repair"
