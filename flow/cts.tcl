@@ -176,6 +176,31 @@ foreach port {clk_link clk_host} {
 }
 puts "cts: $removed buffers taken out between the clock ports and the controllers"
 
+# Every port needs a buffer of its own between it and the logic, and a
+# clock port too (the sign-off's port_buffers item failed on clk_link and
+# clk_host in run 12c). One strong clock buffer beside each fast clock port
+# now drives the whole controller, so its registers and gates keep one
+# clock between them.
+foreach port {clk_link clk_host} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    set buffer [odb::dbInst_create $block $master ${port}_port_buffer]
+    set driven [odb::dbNet_create $block ${port}_buffered]
+    $driven setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $driven
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells ${port}_port_buffer]
+    puts "cts: ${port}_port_buffer drives the controller from the port"
+}
+
 set removed 0
 foreach {root place} $root_places {
     set inst [$block findInst $root]
