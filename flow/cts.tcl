@@ -381,10 +381,11 @@ foreach repair $repairs {
 
 # Hold buffers gather at the input ports inside the trace fences, where
 # the legaliser's default reach (500 sites, 100 rows) found no room for
-# 157 of them; a wider reach lets them spread along the fence.
+# 157 of them; a reach wider than the die (given in um) lets them spread
+# along the fence.
 join_fences
 if {[catch {detailed_placement} message]} {
-    puts "cts: legalisation failed ($message); again with a reach of 2000 sites and 400 rows"
+    puts "cts: legalisation failed ($message); again with a reach of 2000 by 400 um, wider than the die"
     detailed_placement -max_displacement {2000 400}
 }
 check_placement

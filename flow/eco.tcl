@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
 }
 join_fences
 if {[catch {detailed_placement} message]} {
-    puts "eco: legalisation failed ($message); again with a reach of 2000 sites and 400 rows"
+    puts "eco: legalisation failed ($message); again with a reach of 2000 by 400 um, wider than the die"
     detailed_placement -max_displacement {2000 400}
 }
 foreach inst $locked {
