@@ -50,12 +50,17 @@ global-route: $(FLOW_BUILD)/5_1_global_route.odb
 
 route: $(FLOW_BUILD)/5_route.odb
 
-# Repair on the routed database's extracted parasitics, and the changed nets
-# routed again
+# Repair on the routed database's extracted parasitics, then the changed
+# nets routed again
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/repair.tcl $(FLOW_COMMON),$(FLOW_SDC) $(DROUTE_END_ITER))
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/5_route.odb
+	$(call stamp,$(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/repair.tcl flow/extract.tcl $(FLOW_COMMON),$(FLOW_SDC))
+$(FLOW_BUILD)/5_3_eco_repaired.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/5_route.odb
 	$(call stage,flow/eco.tcl,5_3_eco)
+
+$(FLOW_BUILD)/eco_route.hash: $(FLOW_BUILD)/5_3_eco_repaired.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/5_3_eco_repaired.odb flow/eco_route.tcl flow/repair.tcl flow/extract.tcl $(FLOW_COMMON),$(FLOW_SDC) $(DROUTE_END_ITER))
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco_route.hash $(FLOW_BUILD)/5_3_eco_repaired.odb
+	$(call stage,flow/eco_route.tcl,5_4_eco_route)
 
 eco: $(FLOW_BUILD)/5_eco.odb
 

@@ -1,15 +1,16 @@
 # ============================================================================
-# eco.tcl  --  repair on the routed database, and the changed nets routed again
+# eco.tcl  --  repair on the routed database
 # ============================================================================
 
 # The routed database is timed on parasitics extracted from its wires. Slew,
 # capacitance, setup and hold are repaired there; only new and resized cells
 # are legalised, and only the nets whose pins changed or moved are routed
-# again.
+# again by eco_route.tcl.
 
 read_db $::env(FLOW_BUILD)/5_route.odb
 source flow/setup.tcl
 source flow/repair.tcl
+source flow/extract.tcl
 set ::clock_tree_built 1
 read_flow_sdc
 
@@ -19,31 +20,6 @@ set tech  [ord::get_db_tech]
 # ----------------------------------------------------------------------------
 # Routed parasitics
 # ----------------------------------------------------------------------------
-
-# The technology LEF gives the cuts no resistance. Each via layer gets the
-# extraction rules' figure per cut, in ohms.
-proc extract_routed {spef} {
-    set tech [ord::get_db_tech]
-    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-        [$tech findLayer $layer] setResistance $ohms
-    }
-    if {![info exists ::eco_corner]} {
-        define_process_corner -ext_model_index 0 X
-        set ::eco_corner X
-    }
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-}
-
-proc report_eco {when} {
-    puts "eco: $when"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns -max
-    report_tns -min
-    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-}
 
 # Nets that repair changes are estimated from placement; every other net
 # keeps its extracted parasitics.
@@ -159,41 +135,4 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched_cells] cells new, resized or moved; $rerouted routed nets to route again"
 
-# ----------------------------------------------------------------------------
-# Route the changes
-# ----------------------------------------------------------------------------
-
-# Incremental global routing on a database read from disk stopped in
-# repair (GRT-0703, a pin without a segment). The whole design is routed
-# globally again instead, which gives the nets without wires their guides;
-# detailed routing keeps the wires of every other net. The trunk's rules are
-# off for global routing, as in the global-route stage.
-set trunk_rules {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend trunk_rules $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-global_route -allow_congestion -congestion_iterations 10 \
-    -congestion_report_file $::env(FLOW_BUILD)/5_3_eco_congestion.rpt
-foreach {net rule} $trunk_rules {
-    $net setNonDefaultRule $rule
-}
-
-set last_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-detailed_route \
-    -output_drc      $::env(FLOW_BUILD)/5_3_eco_drc.rpt \
-    -droute_end_iter $last_iteration \
-    -verbose         1
-check_antennas -report_file $::env(FLOW_BUILD)/5_3_eco_antenna.rpt
-
-write_db $::env(FLOW_BUILD)/5_eco.odb
-
-# ----------------------------------------------------------------------------
-# Routed timing after repair
-# ----------------------------------------------------------------------------
-
-extract_routed $::env(FLOW_BUILD)/5_3_eco_after.spef
-report_eco "routed, after repair"
+write_db $::env(FLOW_BUILD)/5_3_eco_repaired.odb
