@@ -6,10 +6,15 @@ Each row is one run of the flow or of sign-off that decided something. Slack
 is at SS in functional mode, in ns, with 5% OCV and the specification's
 uncertainties; until the clock tree is built it is read with ideal clocks and
 placement-estimated wires, and in run 10 on global-route parasitics. Run 12's
-slack is the clock-tree stage's, on placement parasitics, and its routed
-database has not been timed yet. Run
+and 13b's slack is the clock-tree stage's, on placement parasitics. Run 13a
+is the whole sign-off run on run 12c's routed database: its slack is
+sign-off's, at SS for setup and over all corners for hold, its DRC figure
+the router's rule check (the kit's deck found nothing beyond the stock
+markers). Run
 10's DRC figure is the detailed router's violation count when it was
-stopped. The record of each run is in its own file.
+stopped. The record of each run is in its own file. ``runs/signoff.csv`` holds the main
+figures of the last whole sign-off run, as ``signoff run --record`` wrote
+them (run 13a).
 
 .. table:: Flow runs
 
@@ -29,6 +34,9 @@ stopped. The record of each run is in its own file.
    12b  registered AXI pins    global route  -0.032     -2.1      +0.004  227       --     35,282      12_store_and_retry_pins
    12c  registered AXI pins    global route  -0.039     -2.7      +0.002  156       --     35,450      12_store_and_retry_pins
    12c  registered AXI pins    route         --         --        --      156       1      35,450      12_store_and_retry_pins
+   13a  registered AXI pins    sign-off      -0.204     -71.1     -0.046  156       1      35,450      13_first_signoff
+   13b  registered AXI pins    clock tree    -0.024     -0.8      +0.004  --        --     35,245      13_first_signoff
+   13b  registered AXI pins    global route  --         --        --      180       --     35,245      13_first_signoff
    ===  =====================  ============  =========  ========  ======  ========  =====  ==========  ===============
 
 .. table:: Function and own-check runs
@@ -37,5 +45,7 @@ stopped. The record of each run is in its own file.
    Run  Check                         Result                                                 Record
    ===  ============================  =====================================================  ===============
    03   signoff mutants               22 of  30 and 19 of 20, then 27 of 30 and 20 of 20      03_mutants
-   04   four-state reset simulation   ``hos t_wlast`` unknown after reset, then PASS          04_four_state
+   04   four-state reset simulation   ``host_wlast`` unknown after reset, then PASS           04_four_state
+   13a  whole ``signoff run``         SIGNOFF FAIL; 10 passed, 10 failed on stale pending    13_first_signoff
+                                      rows or the configuration, 7 open, 3 timed out
    ===  ============================  =====================================================  ===============

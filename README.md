@@ -16,16 +16,23 @@ macros and about 86,000 synthesised cells.
 ## Status
 
 The block is **not signed off**. The trial placement meets its bar (run
-08). Run 12 turned the completion store's and the retry buffer's macro
-pins towards their logic, which cut global-route overflow from 1,083 to
-156 (83 gcells) after ten passes, and kept the scan chains in their
-stitched order. The clk_host tree now meets its insertion and skew limits;
-the clk_link tree misses both. Run 12c went on to detailed routing with the
-overflow left, as a first look, and ended its 64 passes with one M2
-spacing violation and no antenna violation; its fill and GDS followed
-(picture `runs/12c_routed.png`). No
-whole `signoff run` has been made on this RTL yet. Every miss stands in
-`signoff/pending` with its figure and cause.
+08). Run 12c reached a GDS with first-look settings (overflow left after
+ten global-route passes, no repair on global-route parasitics), and run 13a
+put it through the first whole `signoff run` (verdict SIGNOFF FAIL). Its
+layout passed DRC (nothing beyond the kit's stock markers), LVS, antenna,
+equivalence with the synthesised netlist, gatesim, power, macros and the
+grid check. It missed setup by 0.204 ns and hold by 0.046 ns, static drop
+(7.4% VDD, 9.2% VSS), slew (1,891 pins, the worst on `test_mode`'s
+unbuffered logic), the clock ports' buffers, one M2 spacing rule, and the
+`rtl` check's register pairing; the constraint audit timed out. The flow
+now draws a denser M8 and M9 mesh (1.6% and 2.0% drop when redrawn on that
+database), buffers the clock ports, repairs `test_mode`'s nets, and has an
+eco stage that repairs on extracted parasitics (setup -0.204 to -0.021 ns
+and every hold miss on run 12c's database, before its changed nets are
+routed again). No database with these changes has been through sign-off
+yet. The clock trees miss their insertion and skew limits in both settings
+tried (runs 12c and 13b). Every miss stands in `signoff/pending` with its
+figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
@@ -35,10 +42,12 @@ named in its commit message. The outline at freeze is a core of
 
 The table gives the specification's targets against the latest measured
 figures, with the run that made each one. Bench and function figures come
-from `signoff run --only lock,design,bench,mutants,coverage` in CI on
-commit b551f12 (RTL of 216be0a). Layout figures come from runs 08 and 12,
-with the flow of commit d4e5d81 (run 12c). Figures that rest on the fakeram
-views are estimates, because those views have typical timing only.
+from the whole sign-off run 13a (signoff 1.6d, configuration of commit
+2420fe6, RTL of 216be0a), which also gave the routed figures of run 12c's
+database (flow of commit d4e5d81). Runs 08 and 12c give the placement and
+clock-tree figures, and run 13b (flow of commit e293b87) the rebuilt clock
+tree. Figures that rest on the fakeram views are estimates, because those
+views have typical timing only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,17 +56,17 @@ views are estimates, because those views have typical timing only.
 | Bench runs | all pass | 12 of 12, test-mode bench 2 of 2 | signoff bench |
 | Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | signoff mutants |
 | Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | signoff coverage |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.004 ns after placement (ideal clocks); -0.039 ns after the clock tree (placement parasitics) | runs 08, 12c |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.204 ns routed, 1,184 endpoints (sign-off, no repair after routing); the eco stage repaired it to -0.021 ns on the same parasitics, with placement estimates for the nets it changed, before routing them | run 13a |
 | Trial placement | WNS no worse than -0.050 ns | -0.004 ns, TNS -0.048 ns | run 08 |
-| Hold | slack at least 0 | +0.002 ns after the clock tree (placement parasitics, SS and FF), 7,503 hold buffers | run 12c |
-| Clock insertion delay | at most 350 ps | 421.9 ps clk_link, 339.9 ps clk_host (`make clock-report`, placement parasitics) | run 12c |
-| Skew per fast domain | at most 80 ps | 89.3 ps clk_link, 55.6 ps clk_host | run 12c |
-| SLVT share | at most 25% of cells | 6.9% of 105,705 cells | run 12c |
-| Static IR drop | at most 3% per rail | not yet measured | |
+| Hold | slack at least 0 | -0.046 ns routed at FF, 1,576 endpoints (sign-off); the eco stage's 972 hold buffers left none, on the same terms | run 13a |
+| Clock insertion delay | at most 350 ps | 421.9 ps clk_link, 339.9 ps clk_host (run 12c); 387.5 ps and 372.2 ps with trees on the root nets (run 13b); `make clock-report`, placement parasitics | runs 12c, 13b |
+| Skew per fast domain | at most 80 ps | 89.3 ps clk_link, 55.6 ps clk_host (run 12c); 116.3 ps and 160.6 ps (run 13b) | runs 12c, 13b |
+| SLVT share | at most 25% of cells | 6.9% of 105,705 cells (run 12c); 6.4% of 104,989 (run 13b) | runs 12c, 13b |
+| Static IR drop | at most 3% per rail | 7.4% VDD, 9.2% VSS (sign-off, old mesh); 1.6% and 2.0% with the mesh of `flow/grid.tcl` redrawn on the same database and analysed as sign-off does, not a sign-off run | run 13a |
 | Cells | about 50,000 planned, ceiling 100,000 | 86,140 synthesised, 103,276 placed (with 9,311 taps) | run 12c |
 | Outline | 4:3, 53% at the floorplan | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | run 08 |
-| Routing | M1 to M7, no overflow, DRC clean | global route on M2 to M7 leaves 83 congested gcells (overflow 156) after ten passes; detailed route ends with 1 M2 spacing violation, 0 antenna violations; GDS streamed, not yet checked by sign-off | run 12c |
-| Setup and hold in shift and capture | met | not yet timed on a routed database; early sign-off passes sdc, constrained and exceptions in all modes | CI |
+| Routing | M1 to M7, no overflow, DRC clean | global route on M2 to M7 leaves 83 congested gcells (overflow 156) after ten passes (100 and 180 in run 13b); sign-off: 1 M2 spacing violation in the routing check, DRC deck clean beyond the kit's stock markers, LVS and antenna pass | runs 12c, 13a |
+| Setup and hold in shift and capture | met | capture: setup -0.204 ns, hold -0.046 ns (as func); shift: setup +0.631 ns, hold -0.043 ns at SS from scan_in[12]; the constraint audit (sdc, constrained, exceptions) timed out after 60 minutes | run 13a |
 
 ## Tools
 
@@ -85,7 +94,7 @@ scan check.
 | `make test-modes` | the test-mode bench (shift, capture, reset bypass) |
 | `make model` | the Murphi models and the reference model's self-test |
 | `make synth`, `make floorplan`, `make place` | synthesis and the front-end stages |
-| `make cts`, `make global-route`, `make route`, `make final`, `make gds` | the back-end stages |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the back-end stages |
 | `make layout-image`, `make layout-image-final` | pictures of the placed and the routed layout |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make signoff` | every stage from a clean checkout, then `signoff run` and the own checks |
@@ -96,7 +105,10 @@ pins the thread count. Global routing fails on overflow. For a first look
 at a layout, `ROUTE_ALLOW_OVERFLOW=1` lets detailed routing go on after
 `ROUTE_CONGESTION_ITERATIONS` passes, `ROUTE_REPAIR=0` skips repair on
 global-route parasitics and `DROUTE_END_ITER` brings the last detailed
-routing pass forward. Such a run is not a sign-off run.
+routing pass forward. Such a run is not a sign-off run. After detailed
+routing, `make eco` repairs slew, setup and hold on parasitics extracted
+from the wires and routes the changed nets again; the final stage draws the
+power grid again from `flow/grid.tcl` and adds fill.
 
 ## Contents
 
