@@ -24,7 +24,7 @@ set tech  [ord::get_db_tech]
 # Nets that repair changes are estimated from placement; every other net
 # keeps its extracted parasitics.
 estimate_parasitics -placement
-extract_routed $::env(FLOW_BUILD)/5_3_eco_before.spef
+extract_routed $::env(FLOW_BUILD)/5_route.odb $::env(FLOW_BUILD)/5_3_eco_before.spef
 report_eco "routed, before repair"
 
 # ----------------------------------------------------------------------------

@@ -52,5 +52,5 @@ write_db $::env(FLOW_BUILD)/5_eco.odb
 # Routed timing after repair
 # ----------------------------------------------------------------------------
 
-extract_routed $::env(FLOW_BUILD)/5_4_eco_after.spef
+extract_routed $::env(FLOW_BUILD)/5_eco.odb $::env(FLOW_BUILD)/5_4_eco_after.spef
 report_eco "routed, after repair"

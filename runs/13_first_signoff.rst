@@ -115,7 +115,7 @@ It then routed the whole design globally again to give the unwired nets
 their guides, and detailed routing reported 2,130,602 violations at 30% of
 its first pass with 28 GB in use, so it was stopped; the repaired database
 was lost with it. A trial on run 12c's routed database with 200 nets'
-wires taken out showed that incremental global routing
+wires taken out (trial T1) showed that incremental global routing
 (``global_route -start_incremental`` then ``-end_incremental``) works on a
 database read from disk once the wires are gone, and its detailed route
 had 118 violations at 30% of the first pass; pin access alone took 19
@@ -151,6 +151,63 @@ clock pins.
 Trial F went into the flow for run 13b, for its lower insertion delay; its
 spread is wider.
 
+**The eco stage's routing.** ``eco.tcl`` was run again and saved
+``5_3_eco_repaired.odb`` with the same repairs (-20.6 ps setup, 972 hold
+buffers, 5,373 cells and 6,142 nets touched). ``eco_route.tcl`` then gave
+the unwired nets guides incrementally without an error, but its detailed
+route again climbed to millions of violations in the first pass and
+crashed:
+
+.. code-block:: text
+
+    Completing 70% with 3387499 violations.
+    Completing 100% with 5425639 violations.
+    Error2: bp.y() >= ep.y()( 33309 179397 ) ( 33309 179397 )
+    Error: checkConnectivity break, net host_rdata[195]
+    rc=139
+
+Trial T1 had not extracted parasitics; both eco runs had extracted them in
+the session that saved the database for routing, and the zero-length
+segments that the router complains about point at the wires that
+extraction had walked. Extraction now runs in a session of its own on the
+database as it is on disk, and the eco session reads its SPEF. Trial T2
+repeated T1 with extraction in the same session first, and its detailed
+route reached 2,401,332 violations at 30% of the first pass, where T1 had
+118; it was stopped there. Trial T3 read run 12c's routed database,
+extracted in a session of its own through the new ``extract_routed`` and
+read the SPEF back:
+
+.. code-block:: text
+
+   eco: t3
+   worst slack max -204.16
+   worst slack min -48.29
+   eco: 1891 slew and 9 capacitance violations
+
+the same figures as sign-off's. The eco stage has not yet been run again
+with that change.
+
+Own checks on run 12c's routed database
+=======================================
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 chains, 214160 bits checked
+        func clk_link: 19414 sinks from 354.1 to 513.4 ps, latest u_trace_pipe.stage1_data\[282\]$_DFF_P_
+   FAIL func clk_link insertion               513.4 ps (limit 350)
+   FAIL func clk_link skew                    159.3 ps (limit 80)
+        func clk_host: 3381 sinks from 311.6 to 400.3 ps, latest u_host_port.u_w_out.skid_data\[20\]$_DFFE_PN_
+   FAIL func clk_host insertion               400.3 ps (limit 350)
+   FAIL func clk_host skew                     88.7 ps (limit 80)
+
+Capture mode gives the same clock figures. On the extracted wires the tree
+is 90 ps later than the clock-tree stage's estimate, and its spread nearly
+doubles: the latest path loses 71 ps on the wire into the third level
+(clkbuf_2_0_0, 28 ps estimated) and 114 ps into the east trace column's
+leaf buffer (81 ps estimated). Clock nets route on M4 to M7 and only the
+first three levels get the wide rule, so the long branches run on narrow,
+resistive wire; the estimate on M5's resistance does not show that.
+
 Run 13b: rebuild from the grid stage
 ====================================
 
@@ -175,6 +232,16 @@ floorplan, macros and pins were reused by content.
    Total          7624204       2641840           34.65%            14 / 11 / 180
    route: global route leaves 100 congested gcells; detailed route goes on (ROUTE_ALLOW_OVERFLOW)
 
+Global route with repair on its parasitics (``ROUTE_REPAIR`` left at 1):
+
+.. code-block:: text
+
+       0* |  0 |    0 |   0 | 0 | 0 | +0.0% | -168.955 | -9489.9 | -23920.5 | 504 | u_tracker.entry_error_q[15]
+   [INFO RSZ-0038] Inserted 438 buffers in 261 nets.
+    final |  4 | 1115 |  12 | 0 | 2 | +0.0% |  -65.592 | -2990.4 |  -5519.1 | 251 | host_wdata[200]
+   worst slack max -64.54
+   worst slack min -47.90
+
 Against run 12c the tree stage left 2,400 fewer hold buffers and 15 ps
 less setup miss, and clk_link's latest sink came 34 ps earlier, but both
 domains now spread further than before, and clk_host, which met both limits
@@ -187,9 +254,11 @@ wire.
 What is open
 ============
 
-Every miss stands in ``signoff/pending``. The eco stage's routing has not
-run to its end yet, so no database with the repairs, the new mesh or the
-port buffers has been through sign-off. The clock tree misses its
+Every miss stands in ``signoff/pending``. The eco stage's routing crashed,
+so no database with the repairs, the new mesh or the port buffers has been
+through sign-off. Run 13b was not taken past global route: its clock tree
+spreads further than run 12c's, and its setup after global-route repair
+(-0.066 ns) is worse than run 12d's (-0.043 ns). The clock tree misses its
 insertion and skew limits in both settings tried. The ``rtl`` check pairs
 106 registers of the tracker's unpacked arrays wrongly, because synthesis
 numbers their bits by a flat index; gatesim runs the bench on the same

@@ -28,10 +28,11 @@ unbuffered logic), the clock ports' buffers, one M2 spacing rule, and the
 now draws a denser M8 and M9 mesh (1.6% and 2.0% drop when redrawn on that
 database), buffers the clock ports, repairs `test_mode`'s nets, and has an
 eco stage that repairs on extracted parasitics (setup -0.204 to -0.021 ns
-and every hold miss on run 12c's database, before its changed nets are
-routed again). No database with these changes has been through sign-off
-yet. The clock trees miss their insertion and skew limits in both settings
-tried (runs 12c and 13b). Every miss stands in `signoff/pending` with its
+and every hold miss on run 12c's database); its routing of the changed
+nets crashed in the detailed router, so no database with these changes has
+been through sign-off yet. The clock trees miss their insertion and skew
+limits in both settings tried, and by more once routed: 513 ps and 159 ps
+of spread on clk_link in run 12c's routed database. Every miss stands in `signoff/pending` with its
 figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
@@ -58,9 +59,9 @@ views have typical timing only.
 | Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | signoff coverage |
 | Setup at SS, func, 1.0 GHz | slack at least 0 | -0.204 ns routed, 1,184 endpoints (sign-off, no repair after routing); the eco stage repaired it to -0.021 ns on the same parasitics, with placement estimates for the nets it changed, before routing them | run 13a |
 | Trial placement | WNS no worse than -0.050 ns | -0.004 ns, TNS -0.048 ns | run 08 |
-| Hold | slack at least 0 | -0.046 ns routed at FF, 1,576 endpoints (sign-off); the eco stage's 972 hold buffers left none, on the same terms | run 13a |
-| Clock insertion delay | at most 350 ps | 421.9 ps clk_link, 339.9 ps clk_host (run 12c); 387.5 ps and 372.2 ps with trees on the root nets (run 13b); `make clock-report`, placement parasitics | runs 12c, 13b |
-| Skew per fast domain | at most 80 ps | 89.3 ps clk_link, 55.6 ps clk_host (run 12c); 116.3 ps and 160.6 ps (run 13b) | runs 12c, 13b |
+| Hold | slack at least 0 | -0.046 ns routed at FF, 1,576 endpoints (sign-off); the eco stage's 972 hold buffers left none, on the same terms, before its routing crashed | run 13a |
+| Clock insertion delay | at most 350 ps | 513.4 ps clk_link, 400.3 ps clk_host on run 12c's routed and extracted database (421.9 and 339.9 ps estimated at its clock-tree stage); 387.5 and 372.2 ps estimated with trees on the root nets (run 13b); `make clock-report` | runs 13a, 13b |
+| Skew per fast domain | at most 80 ps | 159.3 ps clk_link, 88.7 ps clk_host routed (89.3 and 55.6 ps estimated); 116.3 and 160.6 ps estimated in run 13b | runs 13a, 13b |
 | SLVT share | at most 25% of cells | 6.9% of 105,705 cells (run 12c); 6.4% of 104,989 (run 13b) | runs 12c, 13b |
 | Static IR drop | at most 3% per rail | 7.4% VDD, 9.2% VSS (sign-off, old mesh); 1.6% and 2.0% with the mesh of `flow/grid.tcl` redrawn on the same database and analysed as sign-off does, not a sign-off run | run 13a |
 | Cells | about 50,000 planned, ceiling 100,000 | 86,140 synthesised, 103,276 placed (with 9,311 taps) | run 12c |
@@ -107,7 +108,8 @@ at a layout, `ROUTE_ALLOW_OVERFLOW=1` lets detailed routing go on after
 global-route parasitics and `DROUTE_END_ITER` brings the last detailed
 routing pass forward. Such a run is not a sign-off run. After detailed
 routing, `make eco` repairs slew, setup and hold on parasitics extracted
-from the wires and routes the changed nets again; the final stage draws the
+from the wires and routes the changed nets again (its routing step has
+not yet finished a run: it crashed in run 13a); the final stage draws the
 power grid again from `flow/grid.tcl` and adds fill.
 
 ## Contents
@@ -135,7 +137,7 @@ input, as its run record says.
 |---|---|---|
 | Clock controllers: exactly two capture pulses one period apart, in both domains | `tests/clock_controller/run.sh` | pass |
 | Four-state reset: no control output unknown after reset, first read answered | `tests/four_state/run.sh` | pass (run 04) |
-| Scan shift through every chain of the netlist | `make scan-shift` | pass on the old RTL's clock-tree netlist (run 06) |
-| Insertion delay, skew, SLVT share, utilisation | `make clock-report` | fail: clk_link insertion and skew (run 12c) |
+| Scan shift through every chain of the netlist | `make scan-shift` | pass on run 12c's final netlist: 16 chains, 214,160 bits (run 13a) |
+| Insertion delay, skew, SLVT share, utilisation | `make clock-report` | fail: insertion and skew in both fast domains on run 12c's routed database (run 13a) |
 | Floorplan and scan targets, chains from scan_in to scan_out | `make check-floorplan` | pass on the placed database (CI) and on run 12c's stitched and clock-tree databases |
-| Bump feed points for the drop analysis | `scripts/power_sources.tcl` writes `signoff/power_sources.toml` | generated from the run 05 grid |
+| Bump feed points for the drop analysis | `scripts/power_sources.tcl` writes `signoff/power_sources.toml` | generated from the grid of `flow/grid.tcl` (run 13b's grid stage) |
