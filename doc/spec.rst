@@ -468,8 +468,12 @@ Power grid
 ==========
 
 The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 µm
-pitch, M7 straps at 25 µm under an M8 and M9 mesh at 25 µm, and a ring of
-M5 straps over each macro, whose supply pins are on M4. The chip's power
+pitch, M7 straps at 25 µm, an M8 and M9 mesh of 2.0 µm straps (the widest
+M8 allows) spaced 1.0 µm on a 6 µm pitch, and a ring of M5 straps over each
+macro, whose supply pins are on M4. No signal uses M8 or M9, so the mesh
+covers two thirds of both layers: with 1.6 µm straps on a 25 µm pitch the
+drop between feed points alone exceeded the budget (7.4% on VDD and 9.2%
+on VSS at sign-off, run 13a). The chip's power
 bumps stand on a 50 µm pitch for each rail, with the VSS array offset from
 the VDD array by 25 µm in both directions. Each bump over the block feeds
 the nearest M9 strap of its net, and these feed points are the sources of
