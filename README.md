@@ -28,12 +28,17 @@ unbuffered logic), the clock ports' buffers, one M2 spacing rule, and the
 now draws a denser M8 and M9 mesh (1.6% and 2.0% drop when redrawn on that
 database), buffers the clock ports, repairs `test_mode`'s nets, and has an
 eco stage that repairs on extracted parasitics (setup -0.204 to -0.021 ns
-and every hold miss on run 12c's database); its routing of the changed
-nets crashed in the detailed router, so no database with these changes has
-been through sign-off yet. The clock trees miss their insertion and skew
-limits in both settings tried, and by more once routed: 513 ps and 159 ps
-of spread on clk_link in run 12c's routed database. Every miss stands in `signoff/pending` with its
-figure and cause.
+and every hold miss on run 12c's database). Its routing of the changed
+nets crashed in the detailed router; trials traced that to extracting in
+the same session, and extraction now runs in a session of its own, but the
+eco stage has not run to its end since, so no database with these changes
+has been through sign-off yet. The clock trees miss their insertion and
+skew limits in both settings tried, and by more once routed: 513 ps and
+159 ps of spread on clk_link in run 12c's routed database. Run 12c's build
+was made stage by stage with `make` over several sessions, each stage
+redone when its inputs' content changed; one `make signoff` from a clean
+checkout has not been run in one piece. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
