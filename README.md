@@ -35,9 +35,10 @@ eco stage has not run to its end since, so no database with these changes
 has been through sign-off yet. The clock trees miss their insertion and
 skew limits in both settings tried, and by more once routed: 513 ps and
 159 ps of spread on clk_link in run 12c's routed database. Run 12c's build
-was made stage by stage with `make` over several sessions, each stage
-redone when its inputs' content changed; one `make signoff` from a clean
-checkout has not been run in one piece. Every miss stands in
+was made stage by stage with `make` over several sessions, and after
+changes to comments and unused inputs its stamps were rewritten by hand
+rather than the stages redone; one `make signoff` from a clean checkout
+has not been run in one piece. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
