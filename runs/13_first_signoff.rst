@@ -184,8 +184,20 @@ read the SPEF back:
    worst slack min -48.29
    eco: 1891 slew and 9 capacitance violations
 
-the same figures as sign-off's. The eco stage has not yet been run again
-with that change.
+the same figures as sign-off's. The eco stage was then run again with
+that change (commit 99836c5, four threads for repair, six for routing). Its
+repair gave the same figures as before; its routing had no zero-length
+segment, and the detailed router's first pass ended with 13,999 violations
+where both earlier runs had passed five million:
+
+.. code-block:: text
+
+    Completing 100% with 12903 violations.
+    [INFO DRT-0199]   Number of violations = 13999.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+That run was still in its later passes when this record was written, so
+its end, and a sign-off run of its database, are open.
 
 Own checks on run 12c's routed database
 =======================================

@@ -30,9 +30,10 @@ database), buffers the clock ports, repairs `test_mode`'s nets, and has an
 eco stage that repairs on extracted parasitics (setup -0.204 to -0.021 ns
 and every hold miss on run 12c's database). Its routing of the changed
 nets crashed in the detailed router; trials traced that to extracting in
-the same session, and extraction now runs in a session of its own, but the
-eco stage has not run to its end since, so no database with these changes
-has been through sign-off yet. The clock trees miss their insertion and
+the same session, and extraction now runs in a session of its own. Run
+again so, its routing's first pass ended with 13,999 violations instead of
+millions, but it had not finished when these figures were taken, so no
+database with these changes has been through sign-off yet. The clock trees miss their insertion and
 skew limits in both settings tried, and by more once routed: 513 ps and
 159 ps of spread on clk_link in run 12c's routed database. Run 12c's build
 was made stage by stage with `make` over several sessions, and after
