@@ -148,9 +148,12 @@ module cxl_tracker #(
     logic [33:0]   entry_line_q [N];
     logic [N-1:0]  entry_youngest_q;
     logic [3:0]    entry_phase_q [N];
-    index_t        entry_prev_q [N];
+    // Packed, so that synthesis keeps each bit's name: as unpacked arrays
+    // these two were merged into memories of three 40-bit words, whose
+    // register names no longer matched the RTL's bits.
+    logic [N-1:0][IW-1:0] entry_prev_q;
     logic [N-1:0]  entry_prev_live_q;
-    index_t        entry_older_write_q [N];
+    logic [N-1:0][IW-1:0] entry_older_write_q;
     logic [N-1:0]  entry_write_wait_q;
     logic [N-1:0]  entry_error_q;
     logic [N-1:0]  entry_root_q;
