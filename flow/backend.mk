@@ -26,7 +26,7 @@ scan-stitch: $(FLOW_BUILD)/3_scan_stitch.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/3_scan_stitch.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/3_scan_stitch.odb flow/cts.tcl flow/clock_gates.tcl flow/repair.tcl $(FLOW_BUILD)/scan_chains.txt $(FLOW_COMMON),$(FLOW_SDC))
+	$(call stamp,$(FLOW_BUILD)/3_scan_stitch.odb flow/cts.tcl flow/clock_gates.tcl flow/repair.tcl $(FLOW_BUILD)/scan_chains.txt $(FLOW_COMMON),$(FLOW_SDC) $(CTS_ROOT_NETS))
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/3_scan_stitch.odb
 	$(call stage,flow/cts.tcl,4_cts)
 
@@ -68,9 +68,15 @@ eco: $(FLOW_BUILD)/5_eco.odb
 # Final database, DEF and netlist
 # ----------------------------------------------------------------------------
 
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_eco.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/5_eco.odb flow/final.tcl flow/grid.tcl $(FLOW_COMMON),)
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/5_eco.odb
+# ECO=0 takes the routed database to the final stage without the eco
+# repair, when there is no time for its two stages; such a run says so.
+ECO         ?= 1
+FINAL_INPUT := $(FLOW_BUILD)/$(if $(filter 0,$(ECO)),5_route.odb,5_eco.odb)
+
+$(FLOW_BUILD)/final.hash: $(FINAL_INPUT) FORCE
+	$(call stamp,$(FINAL_INPUT) flow/final.tcl flow/grid.tcl $(FLOW_COMMON),)
+$(FLOW_BUILD)/6_final.odb: STAGE_ENV += FINAL_INPUT=$(FINAL_INPUT)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash $(FINAL_INPUT)
 	$(call stage,flow/final.tcl,6_final)
 
 final: $(FLOW_BUILD)/6_final.odb

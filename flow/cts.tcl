@@ -146,9 +146,16 @@ foreach net $tree_roots {
     lappend tree_root_names [$net getName]
 }
 
+# CTS_ROOT_NETS=0 lets the tree builder find the roots from the
+# constraints instead, and buffer the gated nets below the gate copies too
+# (run 12c's trees), so that it balances gated against free branches.
+set tree_nets [list -clk_nets $tree_root_names]
+if {[info exists ::env(CTS_ROOT_NETS)] && !$::env(CTS_ROOT_NETS)} {
+    set tree_nets {}
+}
+
 repair_clock_inverters
-clock_tree_synthesis \
-    -clk_nets               $tree_root_names \
+clock_tree_synthesis {*}$tree_nets \
     -buf_list               $clock_buffers \
     -root_buf               BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable \
@@ -292,16 +299,20 @@ global_connect
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# The trunk is the top of the two fast register trees: nets of the first
-# three levels that feed only tree buffers. Lower levels and the gated
-# subtrees stay on the default rule. Global routing gives up the rule one
-# net at a time where it is crowded (GRT-0273), with ten more passes for
-# each, and with every inner net on the rule it never finished.
+# Every net inside the three trees, from each root gate down to the nets
+# that feed the leaf buffers, is on a rule of double width and spacing;
+# the leaf nets into the flops and gates stay on the default rule. With
+# only the top three levels on the rule, the lower branches routed on
+# narrow M4 to M7 wire and run 12c's routed clk_link sinks came 20 to 90 ps
+# later than placement parasitics gave (latest 513 ps, on the east trace
+# column). Global routing takes the rule off and detailed routing puts it
+# back (route.tcl), since global routing gives up a rule one net at a time
+# where it is crowded (GRT-0273).
 set tech [ord::get_db_tech]
 set dbu  [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
-foreach name {M6 M7} {
+foreach name {M4 M5 M6 M7} {
     set layer [$tech findLayer $name]
     lappend widths   $name [expr {2.0 * [$layer getWidth] / $dbu}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
@@ -311,19 +322,25 @@ create_ndr -name clock_trunk -width $widths -spacing $spacings
 set trunk {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
+    if {$driver eq "NULL"} {
         continue
     }
-    if {![regexp {^clkbuf_[0-2]_[\d_]*(f_)?(link|host)_clock} [[$driver getInst] getName]]} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni $clock_buffers
+        && [$inst getName] ni {u_link_clock.u_root u_host_clock.u_root u_ring_clock.u_mux}} {
         continue
     }
     set inner 1
+    set loads 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $clock_buffers} {
-            set inner 0
+        if {[$iterm isInputSignal]} {
+            incr loads
+            if {[[[$iterm getInst] getMaster] getName] ni $clock_buffers} {
+                set inner 0
+            }
         }
     }
-    if {$inner} {
+    if {$inner && $loads > 0} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         lappend trunk $net
     }

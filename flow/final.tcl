@@ -2,7 +2,9 @@
 # final.tcl  --  fill, supplies and the final database
 # ============================================================================
 
-read_db $::env(FLOW_BUILD)/5_eco.odb
+# The eco stage's database, or the routed one where the run leaves the eco
+# out (ECO=0 in flow/backend.mk)
+read_db $::env(FINAL_INPUT)
 source flow/setup.tcl
 
 # ----------------------------------------------------------------------------
