@@ -10,34 +10,40 @@ and 13b's slack is the clock-tree stage's, on placement parasitics. Run 13a
 is the whole sign-off run on run 12c's routed database: its slack is
 sign-off's, at SS for setup and over all corners for hold, its DRC figure
 the router's rule check (the kit's deck found nothing beyond the stock
-markers). Run
-10's DRC figure is the detailed router's violation count when it was
-stopped. The record of each run is in its own file. ``runs/signoff.csv`` holds the main
+markers). Runs
+10's and 14's DRC figures are the detailed router's violation counts when
+it was stopped (run 14: after its first pass). Run 14's global-route row
+is read on global-route parasitics after repair, with five congestion
+passes where run 12c had ten. The record of each run is in its own file. ``runs/signoff.csv`` holds the main
 figures of the last whole sign-off run, as ``signoff run --record`` wrote
 them (run 13a).
 
 .. table:: Flow runs
 
-   ===  =====================  ============  =========  ========  ======  ========  =====  ==========  ===============
-   Run  RTL                    Stage         WNS (ns)   TNS (ns)  Hold    Overflow  DRC    Area (um2)  Record
-   ===  =====================  ============  =========  ========  ======  ========  =====  ==========  ===============
-   01   32 entries             synthesis     --         --        --      --        --     31,560      01_first_synthesis
-   02   32 entries             placement     -0.264     -349.4    --      --        --     35,349      02_first_placement
-   05   24 entries, pipelined  placement     -0.149     -44.0     --      --        --     33,849      05_pipelined_placement
-   06   32 entries (run 02)    clock tree    -0.298     -457.1    -0.121  open      --     36,572      06_trial_clock_tree
-   07   24 entries, pipelined  clock tree    -0.157     -43.1     -0.142  --        --     35,051      07_clock_tree
-   08   registered AXI pins    placement     -0.004     -0.048    --      --        --     33,812      08_registered_outputs_placement
-   09   registered AXI pins    clock tree    -0.052     -9.7      -0.123  --        --     35,794      09_clock_tree
-   10   registered AXI pins    route         -0.217     -122.0    -0.116  841       1,690  35,794      10_first_route
-   11c  registered AXI pins    clock tree    -0.042     --        +0.004  --        --     35,363      11_clock_gates_and_chains
-   12a  registered AXI pins    global route  -0.042     -3.1      +0.004  1,083     --     35,351      12_store_and_retry_pins
-   12b  registered AXI pins    global route  -0.032     -2.1      +0.004  227       --     35,282      12_store_and_retry_pins
-   12c  registered AXI pins    global route  -0.039     -2.7      +0.002  156       --     35,450      12_store_and_retry_pins
-   12c  registered AXI pins    route         --         --        --      156       1      35,450      12_store_and_retry_pins
-   13a  registered AXI pins    sign-off      -0.204     -71.1     -0.046  156       1      35,450      13_first_signoff
-   13b  registered AXI pins    clock tree    -0.024     -0.8      +0.004  --        --     35,245      13_first_signoff
-   13b  registered AXI pins    global route  --         --        --      180       --     35,245      13_first_signoff
-   ===  =====================  ============  =========  ========  ======  ========  =====  ==========  ===============
+   ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
+   Run  RTL                    Stage         WNS (ns)   TNS (ns)  Hold    Overflow  DRC     Area (um2)  Record
+   ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
+   01   32 entries             synthesis     --         --        --      --        --      31,560      01_first_synthesis
+   02   32 entries             placement     -0.264     -349.4    --      --        --      35,349      02_first_placement
+   05   24 entries, pipelined  placement     -0.149     -44.0     --      --        --      33,849      05_pipelined_placement
+   06   32 entries (run 02)    clock tree    -0.298     -457.1    -0.121  open      --      36,572      06_trial_clock_tree
+   07   24 entries, pipelined  clock tree    -0.157     -43.1     -0.142  --        --      35,051      07_clock_tree
+   08   registered AXI pins    placement     -0.004     -0.048    --      --        --      33,812      08_registered_outputs_placement
+   09   registered AXI pins    clock tree    -0.052     -9.7      -0.123  --        --      35,794      09_clock_tree
+   10   registered AXI pins    route         -0.217     -122.0    -0.116  841       1,690   35,794      10_first_route
+   11c  registered AXI pins    clock tree    -0.042     --        +0.004  --        --      35,363      11_clock_gates_and_chains
+   12a  registered AXI pins    global route  -0.042     -3.1      +0.004  1,083     --      35,351      12_store_and_retry_pins
+   12b  registered AXI pins    global route  -0.032     -2.1      +0.004  227       --      35,282      12_store_and_retry_pins
+   12c  registered AXI pins    global route  -0.039     -2.7      +0.002  156       --      35,450      12_store_and_retry_pins
+   12c  registered AXI pins    route         --         --        --      156       1       35,450      12_store_and_retry_pins
+   13a  registered AXI pins    sign-off      -0.204     -71.1     -0.046  156       1       35,450      13_first_signoff
+   13b  registered AXI pins    clock tree    -0.024     -0.8      +0.004  --        --      35,245      13_first_signoff
+   13b  registered AXI pins    global route  --         --        --      180       --      35,245      13_first_signoff
+   14   packed link tables     placement     -0.111     -2.7      --      --        --      33,819      14_clean_rebuild
+   14   packed link tables     clock tree    -0.143     -14.0     +0.003  --        --      35,370      14_clean_rebuild
+   14   packed link tables     global route  -0.282     -45.6     -0.019  502       --      35,370      14_clean_rebuild
+   14   packed link tables     route         --         --        --      502       66,238  --         14_clean_rebuild
+   ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs
 
