@@ -15,32 +15,35 @@ macros and about 86,000 synthesised cells.
 
 ## Status
 
-The block is **not signed off**. The trial placement meets its bar (run
-08). Run 12c reached a GDS with first-look settings (overflow left after
-ten global-route passes, no repair on global-route parasitics), and run 13a
-put it through the first whole `signoff run` (verdict SIGNOFF FAIL). Its
-layout passed DRC (nothing beyond the kit's stock markers), LVS, antenna,
-equivalence with the synthesised netlist, gatesim, power, macros and the
-grid check. It missed setup by 0.204 ns and hold by 0.046 ns, static drop
-(7.4% VDD, 9.2% VSS), slew (1,891 pins, the worst on `test_mode`'s
-unbuffered logic), the clock ports' buffers, one M2 spacing rule, and the
-`rtl` check's register pairing; the constraint audit timed out. The flow
-now draws a denser M8 and M9 mesh (1.6% and 2.0% drop when redrawn on that
-database), buffers the clock ports, repairs `test_mode`'s nets, and has an
-eco stage that repairs on extracted parasitics (setup -0.204 to -0.021 ns
-and every hold miss on run 12c's database). Its routing of the changed
-nets crashed in the detailed router; trials traced that to extracting in
-the same session, and extraction now runs in a session of its own. Run
-again so, its routing's first pass ended with 13,999 violations instead of
-millions, but it had not finished when these figures were taken, so no
-database with these changes has been through sign-off yet. The clock trees miss their insertion and
-skew limits in both settings tried, and by more once routed: 513 ps and
-159 ps of spread on clk_link in run 12c's routed database. Run 12c's build
-was made stage by stage with `make` over several sessions, and after
-changes to comments and unused inputs its stamps were rewritten by hand
-rather than the stages redone; one `make signoff` from a clean checkout
-has not been run in one piece. Every miss stands in
-`signoff/pending` with its figure and cause.
+The block is **not signed off**. The last whole `signoff run` is run 13a
+(verdict SIGNOFF FAIL), on run 12c's layout, made with first-look settings
+(overflow left after ten global-route passes, no repair on global-route
+parasitics). That layout passed DRC (nothing beyond the kit's stock
+markers), LVS, antenna, equivalence with the synthesised netlist, gatesim,
+power, macros and the grid check. It missed setup by 0.204 ns and hold by
+0.046 ns, static drop (7.4% VDD, 9.2% VSS), slew (1,891 pins, the worst on
+`test_mode`'s unbuffered logic), the clock ports' buffers, one M2 spacing
+rule, and the `rtl` check's register pairing; the constraint audit timed
+out. The flow has since drawn a denser M8 and M9 mesh (1.6% and 2.0% drop
+when redrawn on that database), buffered the clock ports, repaired
+`test_mode`'s nets, put every inner clock net on a wide rule, and gained an
+eco stage that repairs on extracted parasitics; the RTL keeps the tracker's
+link tables packed, so that synthesis keeps their register names.
+
+Run 14 rebuilt the block from an empty build folder with these changes,
+through global route. Sign-off's `rtl`, `equiv`, `structure` and
+`crossings` checks passed on its clock-tree database (not a whole run). Its
+timing was worse than run 12c's: -0.111 ns at placement and -0.282 ns at
+global route, on the tracker's pick path, with overflow 502 (312 gcells)
+after five passes. Its detailed routing was stopped after the first pass
+(66,238 violations), so no database with the changes above has been
+through a whole sign-off run. The congested gcells lie where the
+horizontal traffic over the data field, about 1,100 to 1,350 nets across
+each macro column with only M6 free over the macros, meets the macros'
+edges. The clock trees miss their insertion and skew limits in every
+setting tried. One `make signoff` from a clean checkout has not yet run in
+one piece. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
@@ -53,8 +56,9 @@ figures, with the run that made each one. Bench and function figures come
 from the whole sign-off run 13a (signoff 1.6d, configuration of commit
 2420fe6, RTL of 216be0a), which also gave the routed figures of run 12c's
 database (flow of commit d4e5d81). Runs 08 and 12c give the placement and
-clock-tree figures, and run 13b (flow of commit e293b87) the rebuilt clock
-tree. Figures that rest on the fakeram views are estimates, because those
+clock-tree figures, run 13b (flow of commit e293b87) the rebuilt clock
+tree, and run 14 (flow of commit cfaa178, RTL of c06b9fe) the clean
+rebuild's clock-tree and global-route figures. Figures that rest on the fakeram views are estimates, because those
 views have typical timing only.
 
 | Target | Specification | Measured | Run |
@@ -64,16 +68,16 @@ views have typical timing only.
 | Bench runs | all pass | 12 of 12, test-mode bench 2 of 2 | signoff bench |
 | Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | signoff mutants |
 | Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | signoff coverage |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.204 ns routed, 1,184 endpoints (sign-off, no repair after routing); the eco stage repaired it to -0.021 ns on the same parasitics, with placement estimates for the nets it changed, before routing them | run 13a |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.204 ns routed, 1,184 endpoints (sign-off, no repair after routing); the eco stage repaired it to -0.021 ns on the same parasitics, with placement estimates for the nets it changed, before routing them; run 14 rebuilt: -0.143 ns at its clock-tree stage and -0.282 ns at global route (estimates), the worst on the tracker's pick path | runs 13a, 14 |
 | Trial placement | WNS no worse than -0.050 ns | -0.004 ns, TNS -0.048 ns | run 08 |
 | Hold | slack at least 0 | -0.046 ns routed at FF, 1,576 endpoints (sign-off); the eco stage's 972 hold buffers left none, on the same terms, before its routing crashed | run 13a |
-| Clock insertion delay | at most 350 ps | 513.4 ps clk_link, 400.3 ps clk_host on run 12c's routed and extracted database (421.9 and 339.9 ps estimated at its clock-tree stage); 387.5 and 372.2 ps estimated with trees on the root nets (run 13b); `make clock-report` | runs 13a, 13b |
-| Skew per fast domain | at most 80 ps | 159.3 ps clk_link, 88.7 ps clk_host routed (89.3 and 55.6 ps estimated); 116.3 and 160.6 ps estimated in run 13b | runs 13a, 13b |
-| SLVT share | at most 25% of cells | 6.9% of 105,705 cells (run 12c); 6.4% of 104,989 (run 13b) | runs 12c, 13b |
+| Clock insertion delay | at most 350 ps | 513.4 ps clk_link, 400.3 ps clk_host on run 12c's routed and extracted database (421.9 and 339.9 ps estimated at its clock-tree stage); 387.5 and 372.2 ps estimated with trees on the root nets (run 13b); `make clock-report`; run 14: 398.1 ps clk_link, 337.2 ps clk_host estimated at its clock-tree stage | runs 13a, 13b, 14 |
+| Skew per fast domain | at most 80 ps | 159.3 ps clk_link, 88.7 ps clk_host routed (89.3 and 55.6 ps estimated); 116.3 and 160.6 ps estimated in run 13b; run 14: 100.0 and 97.4 ps estimated | runs 13a, 13b, 14 |
+| SLVT share | at most 25% of cells | 6.9% of 105,705 cells (run 12c); 6.4% of 104,989 (run 13b); 7.2% of 105,749 (run 14) | runs 12c, 13b, 14 |
 | Static IR drop | at most 3% per rail | 7.4% VDD, 9.2% VSS (sign-off, old mesh); 1.6% and 2.0% with the mesh of `flow/grid.tcl` redrawn on the same database and analysed as sign-off does, not a sign-off run | run 13a |
 | Cells | about 50,000 planned, ceiling 100,000 | 86,140 synthesised, 103,276 placed (with 9,311 taps) | run 12c |
 | Outline | 4:3, 53% at the floorplan | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | run 08 |
-| Routing | M1 to M7, no overflow, DRC clean | global route on M2 to M7 leaves 83 congested gcells (overflow 156) after ten passes (100 and 180 in run 13b); sign-off: 1 M2 spacing violation in the routing check, DRC deck clean beyond the kit's stock markers, LVS and antenna pass | runs 12c, 13a |
+| Routing | M1 to M7, no overflow, DRC clean | global route on M2 to M7 leaves 83 congested gcells (overflow 156) after ten passes (100 and 180 in run 13b); sign-off: 1 M2 spacing violation in the routing check, DRC deck clean beyond the kit's stock markers, LVS and antenna pass; run 14: overflow 502 on 312 gcells after five passes; its detailed route was stopped after the first pass | runs 12c, 13a, 14 |
 | Setup and hold in shift and capture | met | capture: setup -0.204 ns, hold -0.046 ns (as func); shift: setup +0.631 ns, hold -0.043 ns at SS from scan_in[12]; the constraint audit (sdc, constrained, exceptions) timed out after 60 minutes | run 13a |
 
 ## Tools
@@ -116,8 +120,11 @@ global-route parasitics and `DROUTE_END_ITER` brings the last detailed
 routing pass forward. Such a run is not a sign-off run. After detailed
 routing, `make eco` repairs slew, setup and hold on parasitics extracted
 from the wires and routes the changed nets again (its routing step has
-not yet finished a run: it crashed in run 13a); the final stage draws the
-power grid again from `flow/grid.tcl` and adds fill.
+not yet finished a run: it crashed in run 13a, and a second try was lost
+with its session); `ECO=0` takes the routed database to the final stage
+without it. The final stage draws the power grid again from
+`flow/grid.tcl` and adds fill. `CTS_ROOT_NETS=0` builds the clock trees
+from the constraints' roots instead of the three root nets.
 
 ## Contents
 
