@@ -952,45 +952,81 @@ module cxl_tracker #(
     // Pick for the next cycle
     // ------------------------------------------------------------------------
 
-    logic [N-1:0]  engine_left;
-    logic [N-1:0]  lookup_left;
-    logic          engine_idle_next;
-    logic          engine_skipped;
-    logic          take_engine;
-    logic          take_lookup;
-    logic [N-1:0]  engine_first;
-    logic [N-1:0]  lookup_first;
-    logic [N-1:0]  pick_first;
-    logic [33:0]   pick_line_next;
-    index_t        pick_prev_next;
+    // engine_start is the latest input of the pick: it waits for the
+    // store's issue_ready, which follows a new request's allocation in the
+    // same cycle. The pick is worked out for both of its values side by
+    // side, and engine_start chooses between them just ahead of the pick
+    // registers. The result is the same function as one pick that reads
+    // engine_start at its start.
+    logic [N-1:0]       lookup_left;
+    logic [N-1:0]       lookup_first;
+    logic [1:0]         take_engine_by;
+    logic [1:0]         take_lookup_by;
+    logic [1:0][N-1:0]  pick_first_by;
+    logic [1:0][33:0]   pick_line_by;
+    logic [1:0][IW-1:0] pick_prev_by;
+    logic               take_engine;
+    logic               take_lookup;
+    logic [N-1:0]       pick_first;
+    logic [33:0]        pick_line_next;
+    index_t             pick_prev_next;
 
     always_comb begin
         for (int i = 0; i < N; i++) begin
-            engine_left[i] = engine_work_vec[i] & ~(engine_start & (pick_index_q == index_t'(i)));
             lookup_left[i] = lookup_vec[i] & ~(pick_probe & (pick_index_q == index_t'(i)));
         end
     end
 
-    // After an update start is refused by the store, one lookup goes first
-    assign engine_idle_next = ((engine_state_q == ENG_IDLE) & ~engine_start) | engine_finish;
-    assign engine_skipped   = engine_want & ~engine_start;
-    assign engine_first     = oldest_first(engine_left, release_q);
-    assign lookup_first     = oldest_first(lookup_left, release_q);
-    assign take_engine      = engine_idle_next & (|engine_left)
-                            & ~(engine_skipped & (|lookup_left));
-    assign take_lookup      = ~take_engine & (|lookup_left);
-    assign pick_first       = take_engine ? engine_first : lookup_first;
+    assign lookup_first = oldest_first(lookup_left, release_q);
 
-    always_comb begin
-        pick_line_next = '0;
-        pick_prev_next = '0;
-        for (int i = 0; i < N; i++) begin
-            if (pick_first[i]) begin
-                pick_line_next = pick_line_next | entry_line_q[i];
-                pick_prev_next = pick_prev_next | prev_view[i];
+    for (genvar s = 0; s < 2; s++) begin : g_start
+        // s stands for engine_start
+        logic [N-1:0] engine_left;
+        logic         engine_idle_next;
+        logic         engine_skipped;
+        logic [N-1:0] engine_first;
+        logic         take_engine_s;
+        logic [N-1:0] pick_first_s;
+        logic [33:0]  pick_line_s;
+        index_t       pick_prev_s;
+
+        always_comb begin
+            for (int i = 0; i < N; i++) begin
+                engine_left[i] = engine_work_vec[i] & ~((s != 0) & (pick_index_q == index_t'(i)));
             end
         end
+
+        // After an update start is refused by the store, one lookup goes first
+        assign engine_idle_next = ((engine_state_q == ENG_IDLE) & (s == 0)) | engine_finish;
+        assign engine_skipped   = engine_want & (s == 0);
+        assign engine_first     = oldest_first(engine_left, release_q);
+        assign take_engine_s    = engine_idle_next & (|engine_left)
+                                & ~(engine_skipped & (|lookup_left));
+        assign pick_first_s     = take_engine_s ? engine_first : lookup_first;
+
+        always_comb begin
+            pick_line_s = '0;
+            pick_prev_s = '0;
+            for (int i = 0; i < N; i++) begin
+                if (pick_first_s[i]) begin
+                    pick_line_s = pick_line_s | entry_line_q[i];
+                    pick_prev_s = pick_prev_s | prev_view[i];
+                end
+            end
+        end
+
+        assign take_engine_by[s] = take_engine_s;
+        assign take_lookup_by[s] = ~take_engine_s & (|lookup_left);
+        assign pick_first_by[s]  = pick_first_s;
+        assign pick_line_by[s]   = pick_line_s;
+        assign pick_prev_by[s]   = pick_prev_s;
     end
+
+    assign take_engine    = take_engine_by[engine_start];
+    assign take_lookup    = take_lookup_by[engine_start];
+    assign pick_first     = pick_first_by[engine_start];
+    assign pick_line_next = pick_line_by[engine_start];
+    assign pick_prev_next = pick_prev_by[engine_start];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
