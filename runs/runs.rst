@@ -5,18 +5,19 @@ Runs
 Each row is one run of the flow or of sign-off that decided something. Slack
 is at SS in functional mode, in ns, with 5% OCV and the specification's
 uncertainties; until the clock tree is built it is read with ideal clocks and
-placement-estimated wires, and in run 10 on global-route parasitics. Run 12's
-and 13b's slack is the clock-tree stage's, on placement parasitics. Run 13a
-is the whole sign-off run on run 12c's routed database: its slack is
-sign-off's, at SS for setup and over all corners for hold, its DRC figure
-the router's rule check (the kit's deck found nothing beyond the stock
-markers). Runs
-10's and 14's DRC figures are the detailed router's violation counts when
-it was stopped (run 14: after its first pass). Run 14's global-route row
-is read on global-route parasitics after repair, with five congestion
-passes where run 12c had ten. The record of each run is in its own file. ``runs/signoff.csv`` holds the main
-figures of the last whole sign-off run, as ``signoff run --record`` wrote
-them (run 13a).
+placement-estimated wires, and in run 10 on global-route parasitics. The
+clock-tree rows' slack is the clock-tree stage's, on placement parasitics.
+Run 13a is the whole sign-off run on run 12c's routed database: its slack
+is sign-off's, at SS for setup and over all corners for hold, its DRC
+figure the router's rule check (the kit's deck found nothing beyond the
+stock markers). The DRC figures of runs 10 and 14 are the detailed
+router's violation counts when it was stopped (run 14: after its first
+pass). The global-route rows of runs 14, 15a and 15b are read on
+global-route parasitics after repair, with five congestion passes where
+run 12c had ten. Run 15b moved the trace bus out of the data field as a
+measurement only. The record of each run is in its own file.
+``runs/signoff.csv`` holds the main figures of the last whole sign-off
+run, as ``signoff run --record`` wrote them (run 13a).
 
 .. table:: Flow runs
 
@@ -42,7 +43,11 @@ them (run 13a).
    14   packed link tables     placement     -0.111     -2.7      --      --        --      33,819      14_clean_rebuild
    14   packed link tables     clock tree    -0.143     -14.0     +0.003  --        --      35,370      14_clean_rebuild
    14   packed link tables     global route  -0.282     -45.6     -0.019  502       --      35,370      14_clean_rebuild
-   14   packed link tables     route         --         --        --      502       66,238  --         14_clean_rebuild
+   14   packed link tables     route         --         --        --      502       66,238   --         14_clean_rebuild
+   15a  late pick              placement     -0.016     -0.10     --      --        --      33,962      15_late_pick
+   15a  late pick              clock tree    -0.049     -2.0      +0.004  --        --      35,409      15_late_pick
+   15a  late pick              global route  -0.097     -3.5      -0.018  336       --      35,409      15_late_pick
+   15b  late pick, trace out   global route  -0.035     -3.2      -0.019  214       --      35,183      15_late_pick
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs
