@@ -38,10 +38,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_area   [expr {$cell_area / $utilisation}]
 set core_height [expr {2 * $row_height * round(sqrt($core_area * 3.0 / 4.0) / (2 * $row_height))}]
 set core_width  [expr {$site_width * round($core_height * 4.0 / 3.0 / $site_width)}]
+puts [format "floorplan: cells and macros %.0f um2, core at 53%% %.3f x %.3f um" $cell_area $core_width $core_height]
+
+# The outline was fixed at RTL freeze from the synthesis of that RTL, and
+# later RTL changes keep it: the computation above is printed only, for
+# comparison. The floorplan check still holds the utilisation within 0.01
+# of 0.53.
+set core_width  278.64
+set core_height 208.98
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
-
-puts [format "floorplan: cells and macros %.0f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+puts [format "floorplan: core %.3f x %.3f um, fixed at RTL freeze, utilisation %.3f" \
+    $core_width $core_height [expr {$cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -105,6 +105,17 @@ same script: the trees on the root nets do not balance the clock-gate
 copies of the host FIFOs against the free registers, and the spread
 changes from one placement to the next.
 
+Outline
+=======
+
+The floorplan stage sized the core from each synthesis, so run 15a's
+larger netlist (cells and macros 30,957 um2 against run 14's) gave a core
+of 279.34 x 209.52 um instead of the 278.64 x 208.98 um fixed at RTL
+freeze, 0.6% more area. Runs 15a and 15b were placed in that larger
+outline. The floorplan stage now keeps the frozen outline and prints the
+size that the synthesis alone would give; on run 15a's netlist that is a
+utilisation of 0.532, within the floorplan check's 0.53 +- 0.01.
+
 Not done
 ========
 
