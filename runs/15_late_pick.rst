@@ -123,7 +123,11 @@ Neither run was routed in detail. Run 15b's floorplan is not taken,
 since the requirements have the trace bus run through the macro field.
 What the two runs leave for the next:
 
-- the completion store's east corner and the line cache's traffic across
+- the completion store's east corner (in run 15a's congestion report, the
+  named nets through x 160 to 185 um, y 35 to 80 um are mostly the
+  store's own pins, 149 of them, and the host write data
+  ``u_host_port.wr_req_data``, 73; 642 more join unnamed logic cells) and
+  the line cache's traffic across
   the field (265 nets at x = 187 um in run 14) are the overflow that a
   floorplan within the requirements must remove before detailed routing;
 - the pick path, 0.1 ns short at global route, and the host write-data
