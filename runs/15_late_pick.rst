@@ -133,3 +133,7 @@ What the two runs leave for the next:
 - the pick path, 0.1 ns short at global route, and the host write-data
   outputs;
 - the host tree's spread, which the root-net trees leave to chance.
+
+The placed layout of run 15a is ``runs/layout.png``, drawn by
+``flow/layout_image.py`` from the stage's DEF (the same command as
+``make layout-image``, run on that build folder).

@@ -11,7 +11,7 @@ crosses the block from west to east in exactly two cycles, and a byte-wide
 register ring on its own clock configures it. The block holds 13 fakeram
 macros and about 86,000 synthesised cells.
 
-![Placed layout](runs/layout.png)
+![Placed layout of run 15a, drawn by flow/layout_image.py](runs/layout.png)
 
 ## Status
 
