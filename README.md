@@ -49,14 +49,19 @@ came to -0.016 ns, the clock tree to -0.049 ns and global route to
 -0.097 ns, with overflow 336 (225 gcells). Run 15b, a measurement only,
 moved the trace bus out of the data field, which the requirements do not
 allow: the overflow fell by a third, to 214, and what was left stood at
-the completion store's east corner. Neither run was routed in detail. The
-clock trees miss their insertion and skew limits in every setting tried. One `make signoff` from a clean checkout has not yet run in
-one piece. Every miss stands in `signoff/pending` with its figure and
+the completion store's east corner. Neither run was routed in detail, and
+both were placed in a core of 279.34 x 209.52 um, since the floorplan
+stage then sized the core from each synthesis; it now keeps the outline
+fixed at freeze. The clock trees miss their insertion and skew limits in
+every setting tried. One `make signoff` from a clean checkout has not yet
+run in one piece. Every miss stands in `signoff/pending` with its figure and
 cause.
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
-named in its commit message. The outline at freeze is a core of
+named in its commit message. Since freeze: c06b9fe packs two tracker
+tables (sign-off's `rtl` check, run 13a) and 2e2b97d chooses the pick late
+(run 14's timing report). The outline at freeze is a core of
 278.64 x 208.98 um (0.531 at the floorplan) in a die of 280.80 x 211.14 um,
 59,288 um2.
 
