@@ -19,6 +19,20 @@ no longer crosses over the data macros. The requirements have the trace
 bus run through the macro field, so run 15b's floorplan is not one the
 block can take; it only shows how much of the overflow the bus makes.
 
+Run 15b's floorplan differs from run 15a's in three lines, from a
+checkout of commit cfaa178 with run 15a's RTL; the ring pins moved out of
+the band that the trace pins took:
+
+.. code-block:: text
+
+   flow/pins.tcl
+     place_group $trace_in  west [expr {$field_top + 4.0}] [expr {$die_height - 4.0}]
+     place_group $trace_out east [expr {$field_top + 4.0}] [expr {$die_height - 4.0}]
+     place_group $ring east [expr {$field_bottom - 34.0}] [expr {$field_bottom - 44.0}]
+   flow/macros.tcl
+     set fence_bottom [expr {$core_bottom + $row_height * ceil(($field_top + $halo - $core_bottom) / $row_height - 1e-6)}]
+     set fence_top    [expr {$core_bottom + $row_height * floor(($core_top - $core_bottom) / $row_height + 1e-6)}]
+
 Diagnosis
 =========
 
@@ -91,6 +105,20 @@ third, and the gcells at the west corner of the completion store pair
 cleared; those at its east corner, where the store's pins face the host
 read path, stayed. The trace bus is thus one cause of the congestion, and
 the completion store's east side is another, with no bus across the field.
+
+Run 15a's clock-tree database was also routed globally as run 12c had
+been, with ten congestion passes and no repair
+(``ROUTE_CONGESTION_ITERATIONS=10 ROUTE_REPAIR=0``, six threads):
+
+.. code-block:: text
+
+   M4  66   M6  71   Total 190   route: global route leaves 99 congested gcells
+   Total wirelength: 1859241 um
+   worst slack max -448.88   worst slack min -67.64   (no repair, global-route parasitics)
+
+That is close to run 12c's 156 on 83 gcells at ten passes. The five more
+passes traded overflow for detours: 6% more wire than with five passes,
+and setup read 0.45 ns short before any repair.
 
 Clock trees (``make clock-report``, clock-tree databases, SS, func and
 capture alike):

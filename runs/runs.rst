@@ -14,7 +14,8 @@ stock markers). The DRC figures of runs 10 and 14 are the detailed
 router's violation counts when it was stopped (run 14: after its first
 pass). The global-route rows of runs 14, 15a and 15b are read on
 global-route parasitics after repair, with five congestion passes where
-run 12c had ten. Run 15b moved the trace bus out of the data field as a
+run 12c had ten, but for run 15a's second global-route row: ten passes
+and no repair, as in run 12c. Run 15b moved the trace bus out of the data field as a
 measurement only. The record of each run is in its own file.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
 run, as ``signoff run --record`` wrote them (run 13a).
@@ -47,6 +48,7 @@ run, as ``signoff run --record`` wrote them (run 13a).
    15a  late pick              placement     -0.016     -0.10     --      --        --      33,962      15_late_pick
    15a  late pick              clock tree    -0.049     -2.0      +0.004  --        --      35,409      15_late_pick
    15a  late pick              global route  -0.097     -3.5      -0.018  336       --      35,409      15_late_pick
+   15a  late pick              global route  -0.449     -79.2     -0.068  190       --      35,409      15_late_pick
    15b  late pick, trace out   global route  -0.035     -3.2      -0.019  214       --      35,183      15_late_pick
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
