@@ -19,7 +19,7 @@ no longer crosses over the data macros. The requirements have the trace
 bus run through the macro field, so run 15b's floorplan is not one the
 block can take; it only shows how much of the overflow the bus makes.
 
-Run 15b's floorplan differs from run 15a's in three lines, from a
+Run 15b's floorplan differs from run 15a's in five lines, from a
 checkout of commit cfaa178 with run 15a's RTL; the ring pins moved out of
 the band that the trace pins took:
 
