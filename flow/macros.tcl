@@ -72,7 +72,12 @@ set channel      10.0
 set trace_column 14.0
 set pair_width   [expr {2 * $data_width + $channel}]
 
-set field_bottom [snap [expr {($core_bottom + $core_top - $data_height) / 2}] $macro_pitch]
+# The field stands two pitches above the core's centre line. The gap under
+# it, beside the completion store's top corners, is the only way on every
+# layer between the centre and the south-west and south-east of the core,
+# and at 7.2 um it overflowed global routing (runs 14 and 15a). The gap
+# over the field, under the retry pair, carried little traffic there.
+set field_bottom [expr {[snap [expr {($core_bottom + $core_top - $data_height) / 2}] $macro_pitch] + 2 * $macro_pitch}]
 set field_top    [expr {$field_bottom + $data_height}]
 
 # Each macro starts on the first site at or after the edge before it
@@ -104,14 +109,14 @@ place_macro -macro_name $tag_macro \
 # Retry payload pair, north-east
 # ----------------------------------------------------------------------------
 
-# The pair stands just above the data field, leaving the strip under the
-# north edge to the transmit output registers. Both macros have their pins
+# The pair stands 7.5 um under the core's north edge, leaving that strip to
+# the transmit output registers. Both macros have their pins
 # west, towards the transmit logic: with the low macro mirrored to face the
 # channel, its nets crossed the pair and overflowed global routing (run 12).
 lassign [master_size [dict get $retry_macros low]] ram_width ram_height
 set ram_pair_width [expr {2 * $ram_width + $channel}]
 set retry_left   [snap [expr {$core_right - $trace_column - $ram_pair_width}] $site_width]
-set retry_bottom [snap [expr {$field_top + 8.0}] $macro_pitch]
+set retry_bottom [snap [expr {$core_top - 7.5 - $ram_height}] $macro_pitch]
 
 place_macro -macro_name [dict get $retry_macros low] \
     -location [list $retry_left $retry_bottom] -orientation R0
@@ -122,12 +127,12 @@ place_macro -macro_name [dict get $retry_macros high] \
 # Completion store pair, south centre
 # ----------------------------------------------------------------------------
 
-# Just below the data field, leaving the strip along the south edge to the
-# AXI registers. Both macros have their pins east, towards the host read
+# The pair stands 7.5 um above the core's south edge, leaving that strip to
+# the AXI registers. Both macros have their pins east, towards the host read
 # path that writes them: with the east macro facing the channel, about 770
 # nets crossed it on M6 and overflowed global routing (run 12).
 set store_left [snap [expr {($core_left + $core_right - $ram_pair_width) / 2}] $site_width]
-set store_bottom [snap [expr {$field_bottom - 8.0 - $ram_height}] $macro_pitch]
+set store_bottom [snap_up [expr {$core_bottom + 7.5}] $macro_pitch]
 
 place_macro -macro_name [dict get $store_macros 0] \
     -location [list $store_left $store_bottom] -orientation MY
