@@ -1,0 +1,105 @@
+=========================================================
+Run 16: a wider gap between the completion store and field
+=========================================================
+
+.. sectnum::
+
+Purpose
+=======
+
+Run 15a left overflow 336 on 225 gcells after five global-route passes.
+Run 16 rebuilt the block with one floorplan change that follows from where
+that overflow stood, on run 15a's synthesised netlist (the RTL of commit
+2e2b97d) and the frozen outline (commit e5826c3), from the floorplan stage
+on, seven threads, with ``ROUTE_ALLOW_OVERFLOW=1
+ROUTE_CONGESTION_ITERATIONS=15``. A second variant (run 16b) also
+narrowed both trace columns from 14 to 10 um, which widens the centre of
+the data field by 8 um; its global placement stopped on a divergence and
+it was not run again:
+
+.. code-block:: text
+
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and
+   increasing relative to minimum,and the HPWL has significantly worsened.
+
+Diagnosis
+=========
+
+Run 15a's congestion report, summed over 10 um squares, put 235 of its
+320 units of horizontal overflow in four squares at x 100 to 110 and
+170 to 180 um, y 50 to 80 um: the top corners of the completion store
+pair. The store pair is 76.5 um wide and the centre of the data field,
+between the inner macros of slices 1 and 2, is 77.4 um wide, so each of
+the store's top corners stands under a data macro's bottom corner, 7.2 um
+below it. Over a macro only M6 runs horizontally. Every net between the
+centre of the core and its south-west or south-east quarter that does not
+take M6 over a macro passes through one of these two 7.2 um gaps. In run
+15a's placement, 472 nets with all pins below the field crossed the line
+x = 102.3 um and 902 crossed x = 179.2 um.
+
+The gap over the field, under the retry pair, carried little: three
+units of overflow in run 15a.
+
+Fix
+===
+
+``flow/macros.tcl`` (commit 0fa0ff3) puts the data field two macro
+pitches (4.32 um) above the core's centre line, and anchors the store pair
+7.5 um above the core's south edge and the retry pair 7.5 um under its
+north edge, where they were. The gap under the field grows from 7.2 to
+11.5 um, and the gap over it shrinks from 8.9 to 4.6 um:
+
+.. code-block:: text
+
+   completion store   x 102.17 to 135.42 and 145.42 to 178.67   y   8.64 to  55.44
+   data field         x  15.12 to 265.66                        y  66.96 to 150.96
+   retry pair         x 189.22 to 222.47 and 232.47 to 265.72   y 155.52 to 202.32
+
+Results
+=======
+
+Global routing ended without overflow after nine of its congestion
+passes, and the incremental routes after repair left none either:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 9/15
+   [INFO GRT-0096] Final congestion report:
+   Total          7629005       2559413           33.55%             0 /  0 /  0
+   route: global route without overflow
+
+The table compares the two runs, each stage's slack at SS in functional
+mode on that stage's parasitics.
+
+.. table:: Run 15a against run 16
+
+   =======================  ==============  ==============
+   Figure                   Run 15a         Run 16
+   =======================  ==============  ==============
+   Placement WNS, TNS       -0.016, -0.10   -0.017, -0.06
+   Clock tree WNS, TNS      -0.049, -2.0    -0.026, -1.2
+   Clock tree hold          +0.004          +0.005
+   Global route WNS, TNS    -0.097, -3.5    -0.058, -1.8
+   Global route hold        -0.018          -0.018
+   Overflow (gcells)        336 (225)       0
+   Wire length (um)         1,757,055       1,698,904
+   Area after the tree      35,409 um2      35,324 um2
+   =======================  ==============  ==============
+
+``make clock-report`` on the clock-tree database (placement parasitics):
+
+.. code-block:: text
+
+        func clk_link: 19414 sinks from 282.5 to 396.7 ps, latest u_host_port.u_w_fifo.g_slot\[2\].slot_data\[173\]$_DFF_P_
+   FAIL func clk_link insertion               396.7 ps (limit 350)
+   FAIL func clk_link skew                    114.2 ps (limit 80)
+        func clk_host: 3381 sinks from 220.9 to 338.5 ps, latest u_host_port.u_ar_out.out_data\[0\]$_DFFE_PP_
+   PASS func clk_host insertion               338.5 ps (limit 350)
+   FAIL func clk_host skew                    117.6 ps (limit 80)
+   PASS SLVT share of 105518 cells              7.2 % (limit 25)
+   PASS utilisation                            60.2 % (limit 70)
+
+On run 15a's clock-tree database, the clk_host flops behind the clock-gate
+copies arrived at 217.9 to 271.4 ps and those on the tree's own buffers at
+301.5 to 396.1 ps. The tree builder hangs each gate copy high in the tree,
+so its flops come early; this is not yet addressed.

@@ -11,7 +11,7 @@ crosses the block from west to east in exactly two cycles, and a byte-wide
 register ring on its own clock configures it. The block holds 13 fakeram
 macros and about 86,000 synthesised cells.
 
-![Placed layout of run 15a, drawn by flow/layout_image.py](runs/layout.png)
+![Placed layout of run 16, drawn by flow/layout_image.py](runs/layout.png)
 
 ## Status
 
@@ -52,8 +52,13 @@ allow: the overflow fell by a third, to 214, and what was left stood at
 the completion store's east corner. Neither run was routed in detail, and
 both were placed in a core of 279.34 x 209.52 um, since the floorplan
 stage then sized the core from each synthesis; it now keeps the outline
-fixed at freeze. The clock trees miss their insertion and skew limits in
-every setting tried. One `make signoff` from a clean checkout has not yet
+fixed at freeze. Run 16 (flow of commit 0fa0ff3, RTL of 2e2b97d) raised the data field by
+4.32 um, which widens the gap between it and the completion store, the
+only way on every layer between the core's centre and its southern
+corners, from 7.2 to 11.5 um. Its global route ended without overflow
+after nine passes, with -0.058 ns of setup slack and -0.018 ns of hold
+slack on global-route parasitics. The clock trees miss their insertion
+and skew limits in every setting tried. One `make signoff` from a clean checkout has not yet
 run in one piece. Every miss stands in `signoff/pending` with its figure and
 cause.
 
@@ -83,16 +88,16 @@ views have typical timing only.
 | Bench runs | all pass | 12 of 12, test-mode bench 2 of 2 | signoff bench |
 | Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | signoff mutants |
 | Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | signoff coverage |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.204 ns routed, 1,184 endpoints (sign-off, no repair after routing); the eco stage repaired it to -0.021 ns on the same parasitics, with placement estimates for the nets it changed, before routing them; run 14 rebuilt: -0.143 ns at its clock-tree stage and -0.282 ns at global route (estimates), the worst on the tracker's pick path; run 15a with the late pick: -0.016 ns placed, -0.049 ns at its clock-tree stage, -0.097 ns at global route (estimates) | runs 13a, 14, 15a |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.204 ns routed, 1,184 endpoints (sign-off, no repair after routing); the eco stage repaired it to -0.021 ns on the same parasitics, with placement estimates for the nets it changed, before routing them; run 14 rebuilt: -0.143 ns at its clock-tree stage and -0.282 ns at global route (estimates), the worst on the tracker's pick path; run 15a with the late pick: -0.016 ns placed, -0.049 ns at its clock-tree stage, -0.097 ns at global route (estimates); run 16: -0.017, -0.026 and -0.058 ns | runs 13a, 14, 15a, 16 |
 | Trial placement | WNS no worse than -0.050 ns | -0.004 ns, TNS -0.048 ns | run 08 |
 | Hold | slack at least 0 | -0.046 ns routed at FF, 1,576 endpoints (sign-off); the eco stage's 972 hold buffers left none, on the same terms, before its routing crashed | run 13a |
-| Clock insertion delay | at most 350 ps | 513.4 ps clk_link, 400.3 ps clk_host on run 12c's routed and extracted database (421.9 and 339.9 ps estimated at its clock-tree stage); 387.5 and 372.2 ps estimated with trees on the root nets (run 13b); `make clock-report`; run 14: 398.1 ps clk_link, 337.2 ps clk_host estimated at its clock-tree stage; run 15a: 392.6 and 396.1 ps | runs 13a, 13b, 14, 15a |
-| Skew per fast domain | at most 80 ps | 159.3 ps clk_link, 88.7 ps clk_host routed (89.3 and 55.6 ps estimated); 116.3 and 160.6 ps estimated in run 13b; run 14: 100.0 and 97.4 ps estimated; run 15a: 97.9 and 178.2 ps | runs 13a, 13b, 14, 15a |
+| Clock insertion delay | at most 350 ps | 513.4 ps clk_link, 400.3 ps clk_host on run 12c's routed and extracted database (421.9 and 339.9 ps estimated at its clock-tree stage); 387.5 and 372.2 ps estimated with trees on the root nets (run 13b); `make clock-report`; run 14: 398.1 ps clk_link, 337.2 ps clk_host estimated at its clock-tree stage; run 15a: 392.6 and 396.1 ps; run 16: 396.7 and 338.5 ps | runs 13a, 13b, 14, 15a, 16 |
+| Skew per fast domain | at most 80 ps | 159.3 ps clk_link, 88.7 ps clk_host routed (89.3 and 55.6 ps estimated); 116.3 and 160.6 ps estimated in run 13b; run 14: 100.0 and 97.4 ps estimated; run 15a: 97.9 and 178.2 ps; run 16: 114.2 and 117.6 ps | runs 13a, 13b, 14, 15a, 16 |
 | SLVT share | at most 25% of cells | 6.9% of 105,705 cells (run 12c); 6.4% of 104,989 (run 13b); 7.2% of 105,749 (run 14) | runs 12c, 13b, 14 |
 | Static IR drop | at most 3% per rail | 7.4% VDD, 9.2% VSS (sign-off, old mesh); 1.6% and 2.0% with the mesh of `flow/grid.tcl` redrawn on the same database and analysed as sign-off does, not a sign-off run | run 13a |
 | Cells | about 50,000 planned, ceiling 100,000 | 86,140 synthesised, 103,276 placed (with 9,311 taps) | run 12c |
 | Outline | 4:3, 53% at the floorplan | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | run 08 |
-| Routing | M1 to M7, no overflow, DRC clean | global route on M2 to M7 leaves 83 congested gcells (overflow 156) after ten passes (100 and 180 in run 13b); sign-off: 1 M2 spacing violation in the routing check, DRC deck clean beyond the kit's stock markers, LVS and antenna pass; run 14: overflow 502 on 312 gcells after five passes; its detailed route was stopped after the first pass; run 15a: overflow 336 on 225 gcells after five passes | runs 12c, 13a, 14, 15a |
+| Routing | M1 to M7, no overflow, DRC clean | global route on M2 to M7 leaves 83 congested gcells (overflow 156) after ten passes (100 and 180 in run 13b); sign-off: 1 M2 spacing violation in the routing check, DRC deck clean beyond the kit's stock markers, LVS and antenna pass; run 14: overflow 502 on 312 gcells after five passes; its detailed route was stopped after the first pass; run 15a: overflow 336 on 225 gcells after five passes; run 16: no overflow after nine passes | runs 12c, 13a, 14, 15a, 16 |
 | Setup and hold in shift and capture | met | capture: setup -0.204 ns, hold -0.046 ns (as func); shift: setup +0.631 ns, hold -0.043 ns at SS from scan_in[12]; the constraint audit (sdc, constrained, exceptions) timed out after 60 minutes | run 13a |
 
 ## Tools
