@@ -103,3 +103,25 @@ On run 15a's clock-tree database, the clk_host flops behind the clock-gate
 copies arrived at 217.9 to 271.4 ps and those on the tree's own buffers at
 301.5 to 396.1 ps. The tree builder hangs each gate copy high in the tree,
 so its flops come early; this is not yet addressed.
+
+Detailed routing
+================
+
+Detailed routing of run 16's global route, fourteen threads and the
+default 64 passes, cut its violations quickly at first and then by about
+5% a pass, at about six minutes a pass. Run 12c, which had overflow left
+after global route, had come down to 425 after its fourth pass and to 46
+after its seventeenth. The router's counts after each pass:
+
+.. code-block:: text
+
+   pass    1       2      3      4      5      6      7      8      9    10   11   12   13   14
+   count   59,701  11,718 9,832  2,860  1,945  1,583  1,336  1,118  1,018 928  831  740  700  668
+
+At that rate the 64 passes would have ended about five hours later, past
+the time left for fill, GDS and sign-off, so the run was stopped during
+its fifteenth pass, after 2 h 53 min. The router writes nothing until it
+ends, so neither the database nor the list of violations of that run
+exists. The route was started again from the same global route with
+``DROUTE_END_ITER=4``, which ends after the passes that remove most
+violations and writes the violation report that the next change needs.

@@ -44,23 +44,29 @@ edges.
 
 Run 15a rebuilt the block again to global route with one RTL change that
 run 14's timing called for: the tracker forms its pick for both values of
-the late `engine_start` and chooses at the end (commit 2e2b97d). Placement
-came to -0.016 ns, the clock tree to -0.049 ns and global route to
--0.097 ns, with overflow 336 (225 gcells). Run 15b, a measurement only,
-moved the trace bus out of the data field, which the requirements do not
-allow: the overflow fell by a third, to 214, and what was left stood at
-the completion store's east corner. Neither run was routed in detail, and
-both were placed in a core of 279.34 x 209.52 um, since the floorplan
+the late `engine_start` and chooses at the end (commit 2e2b97d). Global
+route came to -0.097 ns with overflow 336 (225 gcells), most of it at the
+completion store's top corners. Run 15b, a measurement only, moved the
+trace bus out of the data field, which the requirements do not allow.
+Both were placed in a core of 279.34 x 209.52 um, since the floorplan
 stage then sized the core from each synthesis; it now keeps the outline
-fixed at freeze. Run 16 (flow of commit 0fa0ff3, RTL of 2e2b97d) raised the data field by
-4.32 um, which widens the gap between it and the completion store, the
-only way on every layer between the core's centre and its southern
-corners, from 7.2 to 11.5 um. Its global route ended without overflow
-after nine passes, with -0.058 ns of setup slack and -0.018 ns of hold
-slack on global-route parasitics. The clock trees miss their insertion
-and skew limits in every setting tried. One `make signoff` from a clean checkout has not yet
-run in one piece. Every miss stands in `signoff/pending` with its figure and
-cause.
+fixed at freeze.
+
+Run 16 (flow of commit 0fa0ff3, RTL of 2e2b97d, frozen outline) raised the
+data field by 4.32 um, which widens the gap between it and the completion
+store, the only way on every layer between the core's centre and its
+southern corners, from 7.2 to 11.5 um. Its global route ended without
+overflow after nine passes, with -0.058 ns of setup slack and -0.018 ns of
+hold slack on global-route parasitics. Its detailed routing came down to
+668 violations after fourteen passes but by only about 5% a pass, and was
+stopped, since at that rate it would not have ended in the time left for
+sign-off. A shorter route of the same global route, with the
+violation report that the next change needs, follows in run 16's record.
+No database of run 16 has yet been through fill, GDS or sign-off.
+
+The clock trees miss their insertion and skew limits in every setting
+tried. One `make signoff` from a clean checkout has not yet run in one
+piece. Every miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
