@@ -300,7 +300,8 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # Every net inside the three trees, from each root gate down to the nets
-# that feed the leaf buffers, is on a rule of double width and spacing;
+# that feed the leaf buffers, is on a rule of double spacing, and double
+# width on M6 and M7;
 # the leaf nets into the flops and gates stay on the default rule. With
 # only the top three levels on the rule, the lower branches routed on
 # narrow M4 to M7 wire and run 12c's routed clk_link sinks came 20 to 90 ps
@@ -308,13 +309,18 @@ global_connect
 # column). Global routing takes the rule off and detailed routing puts it
 # back (route.tcl), since global routing gives up a rule one net at a time
 # where it is crowded (GRT-0273).
+#
+# On M4 and M5 the rule keeps the default width. With double width there,
+# 1,802 of the 1,945 violations left after five detailed-routing passes
+# broke the kit's rect-only rule, 1,784 of them on M4 and M5 and 1,766 on
+# clock nets, and the count fell by only about 5% a pass (run 16).
 set tech [ord::get_db_tech]
 set dbu  [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
-foreach name {M4 M5 M6 M7} {
+foreach {name factor} {M4 1.0 M5 1.0 M6 2.0 M7 2.0} {
     set layer [$tech findLayer $name]
-    lappend widths   $name [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend widths   $name [expr {$factor * [$layer getWidth] / $dbu}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -345,7 +351,7 @@ foreach net [$block getNets] {
         lappend trunk $net
     }
 }
-puts "cts: [llength $trunk] trunk nets on the double width and spacing rule"
+puts "cts: [llength $trunk] trunk nets on the clock_trunk rule"
 
 # ----------------------------------------------------------------------------
 # Legalisation and timing repair

@@ -125,3 +125,31 @@ ends, so neither the database nor the list of violations of that run
 exists. The route was started again from the same global route with
 ``DROUTE_END_ITER=4``, which ends after the passes that remove most
 violations and writes the violation report that the next change needs.
+
+The second route ran five passes (0 to 4) in 1 h 55 min, with the same
+counts as the first, and ended with 1,945 violations and no antenna
+violation. Its report, summed by rule and layer:
+
+.. code-block:: text
+
+   Rect Only       M4   1,272      Metal Spacing   M4   38
+   Rect Only       M5     512      Rect Only       M6   18
+   Lef58EolKeepOut M2      15      Metal Spacing   M5   13
+   others                  77
+
+1,766 of the 1,802 rect-only violations lie on clock nets
+(``clknet_*``, ``host_clock``), which are the tree's inner nets on the
+``clock_trunk`` rule of double width and spacing; without them 143
+violations would be left. The nets with the most violations were
+``clknet_7_76_0_link_clock_regs`` (32) and
+``clknet_7_101_0_link_clock_regs`` (30). Run 12c, which routed down to one
+violation, had the wide rule only on the top three levels of its trees.
+
+Fix for the next run
+====================
+
+``flow/cts.tcl`` keeps double spacing on every layer of the rule, and
+double width on M6 and M7 only. M4 and M5 take the default width. The
+next run has to show that the rect-only violations are gone and what the
+narrower wire on M4 and M5 costs in insertion delay. Run 16's routed
+database went on without the eco stage (``ECO=0``) to fill and GDS.

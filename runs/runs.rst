@@ -17,7 +17,8 @@ global-route parasitics after repair, with five congestion passes where
 run 12c had ten, but for run 15a's second global-route row: ten passes
 and no repair, as in run 12c. Run 15b moved the trace bus out of the data field as a
 measurement only. Run 16's global route reached no overflow after nine of
-its fifteen passes; run 16b's global placement stopped on a divergence.
+its fifteen passes, and its DRC figure is the router's count after five
+passes; run 16b's global placement stopped on a divergence.
 The record of each run is in its own file.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
 run, as ``signoff run --record`` wrote them (run 13a).
@@ -55,6 +56,7 @@ run, as ``signoff run --record`` wrote them (run 13a).
    16   late pick              placement     -0.017     -0.06     --      --        --      33,826      16_field_gap
    16   late pick              clock tree    -0.026     -1.2      +0.005  --        --      35,324      16_field_gap
    16   late pick              global route  -0.058     -1.8      -0.018  0         --      35,324      16_field_gap
+   16   late pick              route         --         --        --      0         1,945   35,324      16_field_gap
    16b  late pick              placement     --         --        --      --        --      --          16_field_gap
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
