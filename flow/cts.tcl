@@ -204,6 +204,11 @@ foreach port {clk_link clk_host} {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
+    # Supplies tied here, since the global connections left this
+    # dont_touch buffer's supply pins on no net (sign-off's grid check,
+    # run 16)
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
     set_dont_touch [get_cells ${port}_port_buffer]
     puts "cts: ${port}_port_buffer drives the controller from the port"
 }
