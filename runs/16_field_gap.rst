@@ -153,3 +153,36 @@ double width on M6 and M7 only. M4 and M5 take the default width. The
 next run has to show that the rect-only violations are gone and what the
 narrower wire on M4 and M5 costs in insertion delay. Run 16's routed
 database went on without the eco stage (``ECO=0``) to fill and GDS.
+
+Sign-off on the final database
+==============================
+
+Run 16's routed database went through the final stage and GDS with
+``ECO=0``. Sign-off was run on it in three parts with ``--only``, so
+none of them is a whole run, and the constraint audit, the function
+checks and the logic checks were not run. The tool's lines, cut short:
+
+.. code-block:: text
+
+   OPEN  slack       setup/func/SS: -0.09404 ns, u_tracker.entry_valid_q[10] to u_tracker.pick_prev_q[3]; 260 of 48961 endpoints miss
+                     output_setup/func/SS: -0.029897 ns, u_host_port.u_w_out.out_data[206] to host_wdata[205]; 22 of 1470
+                     hold/func/FF: -0.040812 ns, u_flit_tx.g_entry[1].entry[372] to u_flit_tx.stage_a_payload[372]; 748 of 48957
+                     hold/shift/SS: -0.075943 ns, scan_in[9] to u_tracker.rsp_data[426]/SI; 13 of 25976
+                     removal/shift/FF: -0.042732 ns, u_host_port.holding to u_host_port.u_host_reset_link.sync_n/RESETN; 2 of 2
+   OPEN  electrical  slew/func/SS: 459 pins over; worst _083082_/A2 0.4123 ns (at most 0.32)
+                     capacitance/func/SS: 2 pins over; worst _099308_/Y 24.43 fF (at most 23.04); port_buffers passed
+   PASS  parasitics, corners, placement, macros, power (117.2 mW)
+   FAIL  grid        4 supply pins are on no net of their kind: clk_link_port_buffer/VDD, clk_link_port_buffer/VSS, ...
+   OPEN  ir          the current of clk_link_port_buffer, clk_host_port_buffer cannot be counted
+   OPEN  routing     3 of 30 items passed
+   FAIL  drc         rule/M4.AUX.3: 240 of 'M4 may not bend'
+                     rule/M4.W.3: 490 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+                     rule/M5.AUX.3: 84 of 'M5 may not bend'
+   FAIL  lvs         8 shorts, among them clock nets of clk_link
+
+The deck's width rule on M4 confirms the router's count: double-width
+wire on M4 is not legal in the kit, so the change to ``flow/cts.tcl``
+above is needed whatever the router's run time. The port buffers' supply
+pins are tied where ``flow/cts.tcl`` makes them since commit 3380f3b.
+Setup misses by less than run 13a did (-0.204 ns) without any repair on
+extracted parasitics. Neither change has been through the flow yet.

@@ -60,9 +60,15 @@ overflow after nine passes, with -0.058 ns of setup slack and -0.018 ns of
 hold slack on global-route parasitics. Its detailed routing came down to
 668 violations after fourteen passes but by only about 5% a pass, and was
 stopped, since at that rate it would not have ended in the time left for
-sign-off. A shorter route of the same global route, with the
-violation report that the next change needs, follows in run 16's record.
-No database of run 16 has yet been through fill, GDS or sign-off.
+sign-off. A five-pass route of the same global route left 1,945
+violations, 1,802 of them the kit's rect-only rule, nearly all on the
+double-width clock wire on M4 and M5. That database went through fill
+and GDS without the eco stage, and sign-off's timing, layout and deck
+checks were run on it with `--only` (not a whole run): setup -0.094 ns,
+hold -0.041 ns at FF, 459 slew pins, and DRC and LVS failures from the
+same clock wire (run 16's record). The clock rule keeps default width on
+M4 and M5 since commit 9885167, and the clock port buffers are tied to
+their supplies since 3380f3b; neither has been through the flow yet.
 
 The clock trees miss their insertion and skew limits in every setting
 tried. One `make signoff` from a clean checkout has not yet run in one
