@@ -61,3 +61,68 @@ proc repair_design_all {args} {
     repair_design {*}$args
     set_case_analysis 0 [get_ports test_mode]
 }
+
+# scan_in is given with a minimum input delay of 0 against the mean arrival
+# of clk_test at the flops, and in shift mode the first flop of a chain may
+# be clocked up to 70 ps after that mean (run 17, hold -0.077 ns at SS from
+# scan_in[9]). The flow's constraints are the functional ones, where that
+# hold check does not exist, so repair never sees it. Each scan input gets
+# a fixed string of delay cells in front of its first flop instead: three
+# HB4xp67 give about 165 ps at SS and 90 ps at FF, against a shift period of
+# 10 ns and the 1000 ps that the functional constraints leave after the
+# tester's input delay.
+proc delay_scan_inputs {cell count} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {![string match {scan_in\[*\]} [$bterm getName]]} {
+            continue
+        }
+        set index [string trim [string range [$bterm getName] 7 end] {[]}]
+        # Follow the port through its input buffer to the first flop's SI
+        set net [$bterm getNet]
+        set loads {}
+        for {set hop 0} {$hop < 12 && [llength $loads] == 0} {incr hop} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+                    lappend loads $iterm
+                } else {
+                    set out [[$iterm getInst] getFirstOutput]
+                    if {$out ne "NULL"} {
+                        set next [$out getNet]
+                    }
+                }
+            }
+            if {[llength $loads] == 0} {
+                if {$next eq ""} {
+                    break
+                }
+                set net $next
+            }
+        }
+        if {[llength $loads] != 1} {
+            puts "delay_scan_inputs: FAIL [$bterm getName] reaches [llength $loads] SI pins"
+            exit 1
+        }
+        set si [lindex $loads 0]
+        set inst [$si getInst]
+        set pin [get_pins [$inst getName]/SI]
+        lassign [$inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name scan_in_${index}_delay_$i -net_name scan_in_${index}_delay_$i
+            incr added
+        }
+    }
+    if {$added != 16 * $count} {
+        puts "delay_scan_inputs: FAIL $added delay cells for 16 scan inputs"
+        exit 1
+    }
+    puts "delay_scan_inputs: $added delay cells ($cell) on 16 scan inputs"
+}

@@ -76,14 +76,22 @@ source flow/repair.tcl
 # ----------------------------------------------------------------------------
 
 # ROUTE_REPAIR=0 leaves the clock-tree stage's repair as it is and goes
-# straight on to detailed routing. Hold is not repaired here: on global-route
-# parasitics hold repair ran for over 20 minutes on 2,534 endpoints without
-# finishing a pass (run 12d). The eco stage repairs it on the parasitics
-# extracted from the routed wires.
+# straight on to detailed routing.
+#
+# Design repair keeps 20% of slew and 10% of capacitance in hand: run 17
+# was repaired here to the limits, and its routed wires left 409 pins over
+# the 0.32 ns slew limit at SS (worst 0.42 ns).
+#
+# Hold is repaired here too, with 10 ps in hand. Run 17 left it to the eco
+# stage, whose routing of the changed nets has not finished a run; it went
+# from +0.005 ns at the clock-tree stage to -0.037 ns here and -0.034 ns at
+# sign-off (FF). Run 12d's hold repair at this stage did not finish a pass
+# on 2,534 endpoints; run 17's clock-tree stage left fewer than 500.
 set repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)}]
 if {$repair} {
     estimate_parasitics -global_routing
-    repair_design_all
+    repair_design_all -slew_margin 20 -cap_margin 10
+    delay_scan_inputs HB4xp67_ASAP7_75t_L 3
 
     global_route -start_incremental
     join_fences
@@ -93,6 +101,7 @@ if {$repair} {
 
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 0 -max_iterations 50 -max_utilization 75
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 75
 
     global_route -start_incremental
     join_fences
