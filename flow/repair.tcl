@@ -68,9 +68,9 @@ proc repair_design_all {args} {
 # scan_in[9]). The flow's constraints are the functional ones, where that
 # hold check does not exist, so repair never sees it. Each scan input gets
 # a fixed string of delay cells in front of its first flop instead: three
-# HB4xp67 give about 165 ps at SS and 90 ps at FF, against a shift period of
-# 10 ns and the 1000 ps that the functional constraints leave after the
-# tester's input delay.
+# HB4xp67 gave about 240 ps at SS on run 17's clock-tree database, against
+# a shift period of 10 ns and the 1000 ps that the functional constraints
+# leave after the tester's input delay (worst slack there +367 ps).
 proc delay_scan_inputs {cell count} {
     set block [ord::get_db_block]
     set added 0
