@@ -82,6 +82,13 @@ source flow/repair.tcl
 # was repaired here to the limits, and its routed wires left 409 pins over
 # the 0.32 ns slew limit at SS (worst 0.42 ns).
 #
+# Setup repair works on every failing endpoint (-repair_tns 100). The
+# clock-gate balancing of the clock-tree stage moves clk_host's mean
+# arrival, and with it the host inputs' delay, 45 ps later: run 18's
+# clock-tree stage left 826 endpoints failing, 185 of them the AXI W
+# output register behind host_wready, and its worst-path-only repair
+# ended at -0.074 ns with 19.3 ns of TNS.
+#
 # Hold is repaired here too, with 10 ps in hand. Run 17 left it to the eco
 # stage, whose routing of the changed nets has not finished a run; it went
 # from +0.005 ns at the clock-tree stage to -0.037 ns here and -0.034 ns at
@@ -100,7 +107,7 @@ if {$repair} {
         -congestion_report_file $congestion
 
     estimate_parasitics -global_routing
-    repair_timing -setup -repair_tns 0 -max_iterations 50 -max_utilization 75
+    repair_timing -setup -repair_tns 100 -max_utilization 75
     repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 75
 
     global_route -start_incremental
