@@ -89,11 +89,12 @@ source flow/repair.tcl
 # output register behind host_wready, and its worst-path-only repair
 # ended at -0.074 ns with 19.3 ns of TNS.
 #
-# Hold is repaired here too, with 10 ps in hand. Run 17 left it to the eco
-# stage, whose routing of the changed nets has not finished a run; it went
-# from +0.005 ns at the clock-tree stage to -0.037 ns here and -0.034 ns at
-# sign-off (FF). Run 12d's hold repair at this stage did not finish a pass
-# on 2,534 endpoints; run 17's clock-tree stage left fewer than 500.
+# Hold is not repaired here. On global-route parasitics hold repair ran
+# for over an hour on run 18's 6,040 endpoints without finishing its first
+# pass (run 12d: over 20 minutes on 2,534), while the setup repair above
+# took ten minutes. Hold went from +0.005 ns at the clock-tree stage to
+# -0.037 ns here in run 17 and -0.034 ns at sign-off (FF); the eco stage
+# repairs it on the parasitics extracted from the routed wires.
 set repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)}]
 if {$repair} {
     estimate_parasitics -global_routing
@@ -108,7 +109,6 @@ if {$repair} {
 
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100 -max_utilization 75
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 75
 
     global_route -start_incremental
     join_fences
