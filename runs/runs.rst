@@ -23,6 +23,8 @@ The record of each run is in its own file.
 Run 17's route row gives the router's count after twenty passes, and its
 sign-off row the whole sign-off run's slack (hold over all corners and
 modes, the worst in shift) and the deck's DRC count.
+Run 18's global-route row is read after repair on every failing endpoint
+(its area was not reported by the stage).
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
 run, as ``signoff run --record`` wrote them (run 17).
 
@@ -65,6 +67,9 @@ run, as ``signoff run --record`` wrote them (run 17).
    17   late pick              global route  -0.070     -2.2      -0.037  0         --      35,324      17_clock_rule
    17   late pick              route         --         --        --      0         1       35,347      17_clock_rule
    17   late pick              sign-off      -0.092     -6.1      -0.077  0         19      35,347      17_clock_rule
+   18   late pick              placement     -0.017     -0.062    --      --        --      33,826      18_balanced_gates
+   18   late pick              clock tree    -0.074     -19.3     +0.004  --        --      35,451      18_balanced_gates
+   18   late pick              global route  -0.035     -0.81     -0.037  0         --      --          18_balanced_gates
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs
