@@ -118,3 +118,101 @@ folder):
 
 Against run 17's global route (-0.070 ns, TNS -2.16 ns) setup is half as
 far off, with the skew now within its limit. Hold is where run 17's was.
+
+Detailed routing
+================
+
+Detailed routing of that global route, at 14 threads and
+``DROUTE_END_ITER=20``, reached no violation for the first time at this
+size: the router's counts after each pass,
+
+.. code-block:: text
+
+   pass    0       1      2      3    4  5  6  7
+   count   46,884  6,568  4,487  116  8  4  4  0
+
+   Total wire length = 1487040 um.
+   Total number of vias = 1287989.
+   [INFO DRT-0267] cpu time = 20:28:44, elapsed time = 01:37:33, memory = 20736.77 (MB), peak = 23342.04 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+Run 17's route kept one M2 spacing violation at a data macro's west edge
+from its seventh pass to its twentieth; this route, with the trunk at
+default width on M6 and M7 too, has none. The routed database went
+through the final stage and GDS without the eco stage (``ECO=0``):
+35,592 um2 of cells, 61% utilisation. ``runs/18_routed.png`` is the
+routed picture, drawn by ``flow/layout_image.py`` from the final DEF.
+
+Sign-off's timing and electrical checks
+=======================================
+
+There was no time for a whole sign-off run (run 17's took 1 h 38 min,
+most of it the constraint audit). ``signoff run signoff/muang_cxl.toml
+--only slack,electrical -j 6`` ran on the final database in 12 minutes;
+such a run is no sign-off. Its lines, cut short:
+
+.. code-block:: text
+
+   OPEN  slack        64 of 78 items passed, 702 s
+         setup/func/SS: -0.06271 ns, u_tracker.release_q[4] to u_tracker.pick_line_q[29]; 217 of 48977 endpoints miss
+         output_setup/func/SS: -0.000738 ns, u_host_port.u_w_out.out_data[206] to host_wdata[205]; 1 of 1470
+         hold/func/FF: -0.037027 ns, u_flit_tx.g_entry[2].entry[287] to u_flit_tx.g_entry[3].entry[287]/SI; 602 of 48957
+         hold/func/TT: -0.033079 ns, same path; 155 of 48957     hold/func/SS: -0.026022 ns; 41
+         hold/shift/FF: -0.037027 ns, same path; 231 of 25976   hold/shift/SS: -0.026023 ns; 14
+         removal/shift/FF: -0.009976 ns, u_host_port.holding to u_host_port.u_host_reset_link.meta_n/RESETN; 2 of 2
+         capture as func
+   OPEN  electrical   10 of 19 items passed, 700 s
+         slew/func/SS: 62 pins over; worst _091332_/A2 0.3593 ns (at most 0.32)
+         slew/func/TT: 20 pins over; worst clone37274/A 0.3443 ns
+         slew/func/FF: 47 pins over; worst clone37274/A 0.356 ns
+         (the same in shift and capture; no capacitance miss)
+
+Against run 17's whole sign-off run:
+
+.. code-block:: text
+
+                          run 17               run 18
+   setup, SS              -0.092 (243)         -0.063 (217)
+   output setup, SS       -0.034 (22)          -0.0007 (1)
+   hold, FF               -0.034 (486)         -0.037 (602)
+   shift hold             -0.077 SS, scan_in   -0.037 FF, chain path; no scan_in path misses
+   removal, shift FF      -0.047               -0.010
+   slew pins, SS/TT/FF    409 / 147 / 174      62 / 20 / 47
+   capacitance            1 pin                none
+
+The delay cells took scan_in off the list of hold misses, and the slew
+margin took 85% of the slew misses away. Hold is as far off as before:
+the worst path is now a shift path inside the transmit entries, where
+one entry's gate copy clocks the next entry's flop late, and the flow
+does not repair hold after the clock-tree stage.
+
+Own checks on the final database
+================================
+
+.. code-block:: text
+
+   make clock-report (6_final.odb, extracted):
+        func clk_link: 19414 sinks from 303.1 to 411.4 ps, latest u_flit_tx.g_entry\[3\].entry\[287\]$_DFF_P_
+   FAIL func clk_link insertion               411.4 ps (limit 350)
+   FAIL func clk_link skew                    108.4 ps (limit 80)
+        func clk_host: 3381 sinks from 281.6 to 344.9 ps, latest u_host_port.u_r_fifo.g_slot\[0\].slot_data\[237\]$_DFF_P_
+   PASS func clk_host insertion               344.9 ps (limit 350)
+   PASS func clk_host skew                     63.3 ps (limit 80)
+   PASS SLVT share of 107458 cells              7.3 % (limit 25)
+   PASS utilisation                            60.7 % (limit 70)
+   (capture: the same figures)
+
+clk_host's skew now meets its limit on the routed wires (run 17: 112.3
+ps). On clk_link the routed wires spread the sinks again from 78.9 ps at
+the clock-tree stage to 108.4 ps, the latest sinks behind the transmit
+entries' gate copies, which are also the hold misses above: the balance
+counts one flop behind each gate copy on placement parasitics, and the
+gate copies' routed nets are longer than that estimate.
+
+Not done in this run
+====================
+
+- The eco stage (``ECO=0``); hold needs it or a hold pass that finishes.
+- A whole sign-off run. ``--only drc,routing`` and ``--only constrained``
+  (the latter on run 17's layout with the new constraints) were running
+  at this record's commit; their results are not in it.

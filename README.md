@@ -44,19 +44,22 @@ in `signoff/pending`.
   bits), the floorplan and scan check, the test-mode bench and the
   four-state and clock-controller simulations pass.
 
-Run 18 (record `runs/18_balanced_gates.rst`, flow of commit 0b9696f)
-takes the same RTL through the flow again with the clock trunk at default
-width on every layer (commit 80d6a68), the clock-gate copies brought down
-to the leaf level (commit 2c7337d), a bound on the paths from scan_in in
-func and capture, delay cells in front of each chain's first flop, and
-slew margin and setup repair on every failing endpoint at global route.
-At its clock-tree stage skew meets the limit in both fast domains (78.9
-and 46.6 ps), insertion on clk_link still misses (396.7 ps); at global
-route setup is -0.035 ns and hold -0.037 ns. Its detailed routing and
-sign-off have not finished at this commit. The eco stage repaired run
-17's routed database to -0.0003 ns of setup with no hold miss on
-extracted parasitics (2,186 cells changed), but its routing of the
-changed nets has not yet finished a run.
+Run 18 (record `runs/18_balanced_gates.rst`, flow of commit 0b9696f,
+same RTL) takes the layout to GDS again with the clock trunk at default
+width on every layer, the clock-gate copies brought down to the leaf
+level, a bound on the paths from scan_in in func and capture, delay cells
+in front of each chain's first flop, and slew margin and setup repair on
+every failing endpoint at global route. Its detailed routing ended with
+no violation. No whole sign-off run has been made of it: `signoff run
+--only slack,electrical` (no sign-off) gives setup -0.063 ns at SS (217
+endpoints), outputs -0.0007 ns, hold -0.037 ns at FF (602 endpoints),
+removal in shift -0.010 ns and 62 slew pins at SS, against run 17's
+-0.092, -0.034, -0.034, -0.047 and 409. `make clock-report` on its
+extracted final database: clk_host skew 63.3 ps (passes), clk_link skew
+108.4 ps and insertion 411.4 ps (miss). The eco stage repaired run 17's
+routed database to -0.0003 ns of setup with no hold miss on extracted
+parasitics (2,186 cells changed), but its routing of the changed nets
+has not yet finished a run.
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
@@ -79,18 +82,18 @@ because those views have typical timing only.
 | Bench runs | all pass | 18 of 18 sign-off bench items; test-mode bench 2 of 2 | run 17 |
 | Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | run 17 |
 | Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | run 17 |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.092 ns, 243 endpoints (no repair on routed parasitics); -0.070 ns at global route, -0.026 ns at the clock-tree stage (run 17); -0.035 ns at global route (run 18) | runs 17, 18 |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.092 ns, 243 endpoints (run 17, whole sign-off); -0.063 ns, 217 endpoints (run 18, `--only slack,electrical`); no repair on routed parasitics in either | runs 17, 18 |
 | Trial placement | WNS no worse than -0.050 ns | -0.004 ns, TNS -0.048 ns; run 16/17's placement -0.017 ns, run 18's -0.017 ns (TNS -0.062 ns) | runs 08, 16, 18 |
-| Hold | slack at least 0 | -0.034 ns at FF, 486 endpoints; -0.014 ns at SS | run 17 |
-| Setup and hold in shift and capture | met | capture as func; shift hold -0.077 ns at SS from scan_in[9], removal -0.047 ns at FF | run 17 |
-| Clock insertion delay | at most 350 ps | 390.5 ps clk_link, 323.3 ps clk_host on the extracted final database (`make clock-report`); 396.7 and 338.5 ps at the clock-tree stage (run 17); 396.7 and 338.5 ps at run 18's clock-tree stage | runs 17, 18 |
-| Skew per fast domain | at most 80 ps | 117.4 ps clk_link, 112.3 ps clk_host on the extracted final database, 114.2 and 117.6 ps at the clock-tree stage (run 17); 78.9 and 46.6 ps at run 18's clock-tree stage, with the clock gates balanced | runs 17, 18 |
-| SLVT share | at most 25% of cells | 8.5% of 105,608 cells (final database) | run 17 |
+| Hold | slack at least 0 | -0.034 ns at FF, 486 endpoints (run 17); -0.037 ns at FF, 602 endpoints, -0.026 ns at SS (run 18, `--only slack,electrical`) | runs 17, 18 |
+| Setup and hold in shift and capture | met | capture as func; shift hold -0.037 ns at FF inside the transmit entries' chains (no scan_in path misses), removal -0.010 ns at FF (run 18, `--only slack,electrical`); run 17: -0.077 ns from scan_in[9], -0.047 ns | runs 17, 18 |
+| Clock insertion delay | at most 350 ps | 411.4 ps clk_link, 344.9 ps clk_host on the extracted final database (`make clock-report`); 396.7 and 338.5 ps at the clock-tree stage | run 18 |
+| Skew per fast domain | at most 80 ps | 108.4 ps clk_link, 63.3 ps clk_host on the extracted final database (run 18; run 17: 117.4 and 112.3); 78.9 and 46.6 ps at run 18's clock-tree stage | run 18 |
+| SLVT share | at most 25% of cells | 7.3% of 107,458 cells (final database) | run 18 |
 | Static IR drop | at most 3% per rail | passed sign-off's ir items | run 17 |
 | Power | reported | 116.9 mW | run 17 |
 | Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count); 105,608 in the final database, taps included | run 17 |
 | Outline | 4:3, 53% at the floorplan | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | run 08 |
-| Routing | M1 to M7, no overflow, DRC clean | no overflow after nine global-route passes; detailed routing converged to 1 violation (M2 spacing at a data macro's edge); the deck finds 19 trunk jogs on M6 and M7; no antenna violation; LVS passes | run 17 |
+| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow after ten global-route passes, detailed routing with no violation after seven passes, no antenna violation, the deck's run not finished at this commit; run 17: 1 router violation, 19 trunk jogs on M6 and M7 in the deck, LVS passes | runs 17, 18 |
 
 ## Tools
 
