@@ -209,10 +209,36 @@ entries' gate copies, which are also the hold misses above: the balance
 counts one flop behind each gate copy on placement parasitics, and the
 gate copies' routed nets are longer than that estimate.
 
+Sign-off's routing and layout checks
+====================================
+
+``signoff run signoff/muang_cxl.toml --only drc,routing -j 4`` (no
+sign-off) on the final database and GDS, 44 minutes:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1409 s
+           fail pending/*: nothing fails under the pending row muang_cxl:routing: remove the row
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   FAIL  drc          3 of 4 items passed, 2662 s
+           fail pending/*: nothing fails under the pending row muang_cxl:drc: remove the row
+           note: the deck ran on 128 of the die's 638 windows; --seed draws others
+           note: 70240 markers lie in 19 rules that stock blocks break too, and are not judged
+   figures: wire_length_um=1.487e+06
+
+Both checks passed all their own items, so the trunk at default width
+cleared the deck's width rule on M6 and M7 in the windows drawn, and the
+router's last violation is gone. Their pending rows are removed. The deck
+ran on a sample of windows, as in every sign-off run; a whole run draws
+its own.
+
+``make scan-shift`` on the final netlist: ``SCAN SHIFT PASS: 16 chains,
+214160 bits checked``. ``make check-floorplan``: PASS.
+
 Not done in this run
 ====================
 
 - The eco stage (``ECO=0``); hold needs it or a hold pass that finishes.
-- A whole sign-off run. ``--only drc,routing`` and ``--only constrained``
-  (the latter on run 17's layout with the new constraints) were running
-  at this record's commit; their results are not in it.
+- A whole sign-off run, and with it the constraint audit with the new
+  bound from scan_in (``--only constrained`` on run 17's layout with the
+  new constraints had not finished at this record's commit).

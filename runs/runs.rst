@@ -25,7 +25,8 @@ sign-off row the whole sign-off run's slack (hold over all corners and
 modes, the worst in shift) and the deck's DRC count.
 Run 18's global-route row is read after repair on every failing endpoint
 (its area was not reported by the stage). Its sign-off row comes from
-``signoff run --only slack,electrical``, not a whole run.
+``signoff run --only slack,electrical`` and ``--only drc,routing``, not a
+whole run; its DRC figure is the deck's count beyond the pending rows.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
 run, as ``signoff run --record`` wrote them (run 17).
 
@@ -72,7 +73,7 @@ run, as ``signoff run --record`` wrote them (run 17).
    18   late pick              clock tree    -0.074     -19.3     +0.004  --        --      35,451      18_balanced_gates
    18   late pick              global route  -0.035     -0.81     -0.037  0         --      --          18_balanced_gates
    18   late pick              route         --         --        --      0         0       35,592      18_balanced_gates
-   18   late pick              sign-off      -0.063     -4.1      -0.037  0         --      35,592      18_balanced_gates
+   18   late pick              sign-off      -0.063     -4.1      -0.037  0         0       35,592      18_balanced_gates
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs

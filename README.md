@@ -54,7 +54,9 @@ no violation. No whole sign-off run has been made of it: `signoff run
 --only slack,electrical` (no sign-off) gives setup -0.063 ns at SS (217
 endpoints), outputs -0.0007 ns, hold -0.037 ns at FF (602 endpoints),
 removal in shift -0.010 ns and 62 slew pins at SS, against run 17's
--0.092, -0.034, -0.034, -0.047 and 409. `make clock-report` on its
+-0.092, -0.034, -0.034, -0.047 and 409; `--only drc,routing` passes
+all the items of both checks, so the trunk jogs and the router's last
+violation of run 17 are gone. `make clock-report` on its
 extracted final database: clk_host skew 63.3 ps (passes), clk_link skew
 108.4 ps and insertion 411.4 ps (miss). The eco stage repaired run 17's
 routed database to -0.0003 ns of setup with no hold miss on extracted
@@ -93,7 +95,7 @@ because those views have typical timing only.
 | Power | reported | 116.9 mW | run 17 |
 | Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count); 105,608 in the final database, taps included | run 17 |
 | Outline | 4:3, 53% at the floorplan | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | run 08 |
-| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow after ten global-route passes, detailed routing with no violation after seven passes, no antenna violation, the deck's run not finished at this commit; run 17: 1 router violation, 19 trunk jogs on M6 and M7 in the deck, LVS passes | runs 17, 18 |
+| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow after ten global-route passes, detailed routing with no violation after seven passes, no antenna violation, sign-off's routing and drc checks pass all their items (`--only drc,routing`); LVS passed in run 17 | runs 17, 18 |
 
 ## Tools
 
