@@ -34,6 +34,7 @@ include tests/test_modes/test_modes.mk
 
 ci:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
+	tests/sync_first_stage/run.sh
 	$(MAKE) ci-place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/3_place_global.odb --out $(BUILD)/signoff/ci-early
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/flow/3_place_global.odb
@@ -48,6 +49,7 @@ signoff: gds views
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) sync-check || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/flow/6_final.odb || status=1; \
 	$(MAKE) test-modes || status=1; \
 	tests/four_state/run.sh > /dev/null || status=1; \

@@ -8,7 +8,7 @@
 
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: scan-stitch cts global-route route eco final gds views clock-report scan-shift layout-image-final
+.PHONY: scan-stitch cts global-route route eco final gds views clock-report scan-shift sync-check layout-image-final
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -130,3 +130,8 @@ clock-report:
 
 scan-shift: $(FLOW_BUILD)/6_final.odb
 	tests/scan_shift/run.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.txt
+
+# The synchronisers' first stages: off the chains, and their outputs only
+# to their own second stages (the shift-mode hold exception on their SI)
+sync-check: $(FLOW_BUILD)/6_final.odb
+	python3 scripts/check_sync_first_stage.py $(FLOW_BUILD)/6_final.v
