@@ -235,10 +235,42 @@ its own.
 ``make scan-shift`` on the final netlist: ``SCAN SHIFT PASS: 16 chains,
 214160 bits checked``. ``make check-floorplan``: PASS.
 
+Whole sign-off run
+==================
+
+``signoff run signoff/muang_cxl.toml -j 8 --record`` on the same build
+(configuration of commit ffee50e, 1 h 40 min beside other runs). The
+tool's summary:
+
+.. code-block:: text
+
+   SIGNOFF FAIL muang_cxl (not signed off): 24 passed; failed: constrained;
+   open: slack, clocks, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   FAIL  constrained  26 of 27 items passed, 6030 s
+           fail pending/*: nothing fails under the pending row muang_cxl:constrained: remove the row
+   OPEN  clocks       24 of 27 items passed, 6030 s
+           fail slew/func/TT: 78.725 ps (at most 60), u_trace_pipe.stage1_data[223]$_DFF_P_/CLK; 14 of 22981 pins over
+   figures: ... cell_area_um2=17158 wire_length_um=1.487e+06 power_mw=119.72
+   period_ns=1 setup_slack_ns=-0.06271 hold_slack_ns=-0.037027
+   timed_endpoints=1.2844e+05 exceptions=29 excepted_endpoints=17191
+
+- ``slack`` and ``electrical`` gave the figures of the ``--only`` run above
+  in every mode and corner (setup TT +0.065 ns, FF +0.104 ns; shift setup
+  +0.619 ns at SS).
+- ``constrained``: the bound from scan_in in func and capture (commit
+  3439524) cleared the run-17 miss; the row is removed.
+- ``clocks``: port skew on clk_host, which missed in run 17, passes; clock
+  slew at TT misses on 14 first-stage flops of u_trace_pipe (78.7 ps).
+- ``sdc`` and ``exceptions`` pass, with the note that the false path at
+  constraints/shift.sdc:50 (hold to the synchronisers' first-stage SI
+  pins) needs the project's proof or assertion. ``make sync-check``
+  proves the structural part on this netlist (45 first stages, PASS; a
+  netlist with one first stage's SI moved to another net fails); the
+  capture part is open (``shift_sync_hold`` in signoff/pending).
+- ``runs/signoff.csv`` holds this run's figures (``--record``).
+
 Not done in this run
 ====================
 
 - The eco stage (``ECO=0``); hold needs it or a hold pass that finishes.
-- A whole sign-off run, and with it the constraint audit with the new
-  bound from scan_in (``--only constrained`` on run 17's layout with the
-  new constraints had not finished at this record's commit).

@@ -24,11 +24,12 @@ Run 17's route row gives the router's count after twenty passes, and its
 sign-off row the whole sign-off run's slack (hold over all corners and
 modes, the worst in shift) and the deck's DRC count.
 Run 18's global-route row is read after repair on every failing endpoint
-(its area was not reported by the stage). Its sign-off row comes from
-``signoff run --only slack,electrical`` and ``--only drc,routing``, not a
-whole run; its DRC figure is the deck's count beyond the pending rows.
+(its area was not reported by the stage). Its sign-off row is its whole
+sign-off run; its DRC figure is the deck's count beyond the pending rows.
+Run 19's rows are trials of the tree builder's clustering on run 18's
+placement, each read at the clock-tree stage.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
-run, as ``signoff run --record`` wrote them (run 17).
+run, as ``signoff run --record`` wrote them (run 18).
 
 .. table:: Flow runs
 
@@ -74,6 +75,9 @@ run, as ``signoff run --record`` wrote them (run 17).
    18   late pick              global route  -0.035     -0.81     -0.037  0         --      --          18_balanced_gates
    18   late pick              route         --         --        --      0         0       35,592      18_balanced_gates
    18   late pick              sign-off      -0.063     -4.1      -0.037  0         0       35,592      18_balanced_gates
+   19A  late pick              clock tree    -0.068     -17.1     +0.004  --        --      35,426      19_tree_clustering
+   19B  late pick              clock tree    -0.035     -4.5      +0.004  --        --      35,127      19_tree_clustering
+   19E  late pick              clock tree    -0.035     -3.8      +0.005  --        --      35,118      19_tree_clustering
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs
@@ -85,4 +89,6 @@ run, as ``signoff run --record`` wrote them (run 17).
    04   four-state reset simulation   ``host_wlast`` unknown after reset, then PASS           04_four_state
    13a  whole ``signoff run``         SIGNOFF FAIL; 10 passed, 10 failed on stale pending    13_first_signoff
                                       rows or the configuration, 7 open, 3 timed out
+   18   whole ``signoff run``         SIGNOFF FAIL; 24 passed, ``constrained`` failed on a   18_balanced_gates
+                                      stale pending row, 3 open (slack, clocks, electrical)
    ===  ============================  =====================================================  ===============

@@ -15,53 +15,40 @@ macros and about 86,000 synthesised cells.
 
 ## Status
 
-The block is **not signed off**. The last whole `signoff run` is run 17's
-(signoff 1.6d, configuration and flow of commit d0a4b08, RTL of 2e2b97d;
-verdict SIGNOFF FAIL), on a layout taken to GDS without the eco stage
-(`ECO=0`). Its record is `runs/17_clock_rule.rst`, and every miss stands
-in `signoff/pending`.
+The block is **not signed off**. The last whole `signoff run` is run 18's
+(signoff 1.6d, flow of commit 0b9696f with the configuration of ffee50e,
+RTL of 2e2b97d; verdict SIGNOFF FAIL), on a layout taken to GDS without
+the eco stage (`ECO=0`). Its record is `runs/18_balanced_gates.rst`, and
+every miss stands in `signoff/pending`.
 
-- Passed: lock, size, structure, placement, design, equiv, bench (18 of
-  18), coverage (99.8% of lines, 99.4% of branches), crossings, gatesim,
-  macros, mutants (96.7% and 95.0%), parasitics, power (116.9 mW),
-  corners. LVS, the grid, static drop, the `rtl` check's register
-  pairing, `sdc` and `exceptions` passed all their own items and failed
-  only because their pending rows from earlier runs were still listed;
-  those rows are removed since.
-- Missed: setup at SS by 0.092 ns (243 endpoints, the tracker's pick) and
-  outputs by 0.034 ns, hold at FF by 0.034 ns (486 endpoints), shift hold
-  from scan_in by 0.077 ns, removal at one reset synchroniser by 0.047 ns;
-  409 slew pins at SS; one M2 spacing violation at a data macro's edge;
-  19 jogs of the double-width clock trunk on M6 and M7 that the deck's
-  width rule forbids. The constraint audit finished for the first time
-  (1 h 31 min); `clocks` missed port skew
-  on clk_host (0.056 ns against 0.05) and clock slew at TT on 20 flops, and
-  `constrained` found the paths from scan_in to each chain's first flop
-  without a bound in func and capture.
-- Own checks: `make clock-report` on run 17's extracted final database
-  misses insertion on clk_link (390.5 ps) and skew in both fast domains
-  (117.4 and 112.3 ps); the scan-shift simulation (16 chains, 214,160
-  bits), the floorplan and scan check, the test-mode bench and the
-  four-state and clock-controller simulations pass.
+- Passed (24 checks): lock, size, placement, structure, design, grid,
+  bench (18 of 18), equiv, coverage (99.8% of lines, 99.4% of branches),
+  crossings, lvs, power (119.7 mW), parasitics, corners, macros, rtl,
+  gatesim, ir, routing, drc, mutants (96.7% and 95.0%), sdc, exceptions,
+  goals.
+- Open, each under its pending row: `slack` (setup -0.063 ns at SS, 217
+  endpoints on the tracker's pick; outputs -0.0007 ns; hold -0.037 ns at
+  FF, 602 endpoints between transmit entries; removal -0.010 ns in
+  shift), `electrical` (62 slew pins at SS), `clocks` (clock slew 78.7 ps
+  at TT against 60 on 14 u_trace_pipe flops; port skew now passes).
+- Failed: `constrained`, only because its pending row from run 17 was
+  still listed: nothing fails under it, so the row is removed.
+- Own checks on run 18's final database: `make clock-report` misses
+  clk_link insertion (411.4 ps) and skew (108.4 ps), clk_host passes
+  (344.9 and 63.3 ps); the scan-shift simulation (16 chains, 214,160
+  bits), `make sync-check` and the floorplan and scan check pass.
 
-Run 18 (record `runs/18_balanced_gates.rst`, flow of commit 0b9696f,
-same RTL) takes the layout to GDS again with the clock trunk at default
-width on every layer, the clock-gate copies brought down to the leaf
-level, a bound on the paths from scan_in in func and capture, delay cells
-in front of each chain's first flop, and slew margin and setup repair on
-every failing endpoint at global route. Its detailed routing ended with
-no violation. No whole sign-off run has been made of it: `signoff run
---only slack,electrical` (no sign-off) gives setup -0.063 ns at SS (217
-endpoints), outputs -0.0007 ns, hold -0.037 ns at FF (602 endpoints),
-removal in shift -0.010 ns and 62 slew pins at SS, against run 17's
--0.092, -0.034, -0.034, -0.047 and 409; `--only drc,routing` passes
-all the items of both checks, so the trunk jogs and the router's last
-violation of run 17 are gone. `make clock-report` on its
-extracted final database: clk_host skew 63.3 ps (passes), clk_link skew
-108.4 ps and insertion 411.4 ps (miss). The eco stage repaired run 17's
-routed database to -0.0003 ns of setup with no hold miss on extracted
-parasitics (2,186 cells changed), but its routing of the changed nets
-has not yet finished a run.
+No `make signoff` from a clean checkout has ended yet. One started from
+commit ffee50e (run 20) gave run 18's placed and clock-tree databases bit
+for bit.
+
+Run 19 (`runs/19_tree_clustering.rst`) read where run 18's clk_link
+latency goes and tried the tree builder's clustering settings at the
+clock-tree stage; none met the insertion limit, and the flow is
+unchanged. The eco stage repaired run 17's routed database to -0.0003 ns
+of setup with no hold miss on extracted parasitics (2,186 cells
+changed), but its routing of the changed nets has not yet finished a
+run.
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
@@ -72,30 +59,30 @@ tables (sign-off's `rtl` check, run 13a) and 2e2b97d chooses the pick late
 59,288 um2.
 
 The table gives the specification's targets against the latest measured
-figures, with the run that made each one. Run 17's figures come from its
-whole sign-off run (signoff 1.6d, commit d0a4b08, RTL 2e2b97d) unless the
-row says otherwise. Figures that rest on the fakeram views are estimates,
+figures, with the run that made each one. Run 18's figures come from its
+whole sign-off run (signoff 1.6d, flow of commit 0b9696f, configuration of
+ffee50e, RTL 2e2b97d) unless the row says otherwise. Figures that rest on the fakeram views are estimates,
 because those views have typical timing only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Read-hit stream | at least 1000 flits per 1000 cycles | 1000 | bench, workload |
 | Read-hit latency | at most 13 link cycles | 13 (slot 3; slot 0 takes 10) | bench, workload |
-| Bench runs | all pass | 18 of 18 sign-off bench items; test-mode bench 2 of 2 | run 17 |
-| Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | run 17 |
-| Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | run 17 |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.092 ns, 243 endpoints (run 17, whole sign-off); -0.063 ns, 217 endpoints (run 18, `--only slack,electrical`); no repair on routed parasitics in either | runs 17, 18 |
+| Bench runs | all pass | 18 of 18 sign-off bench items (run 18); test-mode bench 2 of 2 (run 17) | runs 17, 18 |
+| Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | run 18 |
+| Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | run 18 |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.063 ns, 217 endpoints, outputs -0.0007 ns (run 18); run 17: -0.092 ns, 243 endpoints; no repair on routed parasitics in either | runs 17, 18 |
 | Trial placement | WNS no worse than -0.050 ns | -0.004 ns, TNS -0.048 ns; run 16/17's placement -0.017 ns, run 18's -0.017 ns (TNS -0.062 ns) | runs 08, 16, 18 |
-| Hold | slack at least 0 | -0.034 ns at FF, 486 endpoints (run 17); -0.037 ns at FF, 602 endpoints, -0.026 ns at SS (run 18, `--only slack,electrical`) | runs 17, 18 |
-| Setup and hold in shift and capture | met | capture as func; shift hold -0.037 ns at FF inside the transmit entries' chains (no scan_in path misses), removal -0.010 ns at FF (run 18, `--only slack,electrical`); run 17: -0.077 ns from scan_in[9], -0.047 ns | runs 17, 18 |
+| Hold | slack at least 0 | -0.037 ns at FF, 602 endpoints, -0.033 ns at TT, -0.026 ns at SS (run 18); run 17: -0.034 ns at FF, 486 endpoints | runs 17, 18 |
+| Setup and hold in shift and capture | met | capture as func; shift hold -0.037 ns at FF inside the transmit entries' chains (no scan_in path misses), removal -0.010 ns at FF (run 18); run 17: -0.077 ns from scan_in[9], -0.047 ns | runs 17, 18 |
 | Clock insertion delay | at most 350 ps | 411.4 ps clk_link, 344.9 ps clk_host on the extracted final database (`make clock-report`); 396.7 and 338.5 ps at the clock-tree stage | run 18 |
 | Skew per fast domain | at most 80 ps | 108.4 ps clk_link, 63.3 ps clk_host on the extracted final database (run 18; run 17: 117.4 and 112.3); 78.9 and 46.6 ps at run 18's clock-tree stage | run 18 |
 | SLVT share | at most 25% of cells | 7.3% of 107,458 cells (final database) | run 18 |
-| Static IR drop | at most 3% per rail | passed sign-off's ir items | run 17 |
-| Power | reported | 116.9 mW | run 17 |
-| Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count); 105,608 in the final database, taps included | run 17 |
+| Static IR drop | at most 3% per rail | passed sign-off's ir items | run 18 |
+| Power | reported | 119.7 mW (run 17: 116.9 mW) | run 18 |
+| Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count); 107,458 in the final database (run 18's clock report), taps included | runs 17, 18 |
 | Outline | 4:3, 53% at the floorplan | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | run 08 |
-| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow after ten global-route passes, detailed routing with no violation after seven passes, no antenna violation, sign-off's routing and drc checks pass all their items (`--only drc,routing`); LVS passed in run 17 | runs 17, 18 |
+| Routing | M1 to M7, no overflow, DRC clean | no overflow after ten global-route passes, detailed routing with no violation after seven passes, no antenna violation; sign-off's routing, drc and lvs checks pass | run 18 |
 
 ## Tools
 
@@ -112,7 +99,8 @@ The test command, run by `.ci/run` on every landing:
     make ci
 
 It runs `signoff run signoff/muang_cxl.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement (which stops on an unconstrained endpoint,
+the synchroniser first-stage check on its good and bad test netlists
+(`tests/sync_first_stage/run.sh`), the flow through global placement (which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan and
 scan check.
@@ -124,6 +112,7 @@ scan check.
 | `make model` | the Murphi models and the reference model's self-test |
 | `make synth`, `make floorplan`, `make place` | synthesis and the front-end stages |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the back-end stages |
+| `make sync-check` | the synchronisers' first stages on the final netlist: off the chains, outputs only to their own second stage |
 | `make layout-image`, `make layout-image-final` | pictures of the placed and the routed layout |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make signoff` | every stage from a clean checkout, then `signoff run` and the own checks |
@@ -153,7 +142,7 @@ from the constraints' roots instead of the three root nets.
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |
-| `scripts/` | own checks: floorplan and scan, clock insertion, skew and SLVT share |
+| `scripts/` | own checks: floorplan and scan, clock insertion, skew and SLVT share, synchroniser first stages |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table, run records and the layout picture |
@@ -168,7 +157,8 @@ input, as its run record says.
 |---|---|---|
 | Clock controllers: exactly two capture pulses one period apart, in both domains | `tests/clock_controller/run.sh` | pass |
 | Four-state reset: no control output unknown after reset, first read answered | `tests/four_state/run.sh` | pass on the RTL of 2e2b97d |
-| Scan shift through every chain of the netlist | `make scan-shift` | pass on run 17's final netlist: 16 chains, 214,160 bits |
-| Insertion delay, skew, SLVT share, utilisation | `make clock-report` | fail on run 17's extracted final database: clk_link insertion 390.5 ps, skew 117.4 and 112.3 ps |
+| Scan shift through every chain of the netlist | `make scan-shift` | pass on run 18's final netlist: 16 chains, 214,160 bits |
+| Synchroniser first stages off the chains, outputs only to their own second stage | `make sync-check`; `tests/sync_first_stage/run.sh` (CI) refuses two bad netlists | pass on run 18's final netlist: 45 first stages |
+| Insertion delay, skew, SLVT share, utilisation | `make clock-report` | fail on run 18's extracted final database: clk_link insertion 411.4 ps and skew 108.4 ps; clk_host 344.9 and 63.3 ps pass; SLVT 7.3%, utilisation 60.7% |
 | Floorplan and scan targets, chains from scan_in to scan_out | `make check-floorplan` | pass on the placed database (CI) and on run 17's final database |
 | Bump feed points for the drop analysis | `scripts/power_sources.tcl` writes `signoff/power_sources.toml` | generated from the grid of `flow/grid.tcl` (run 13b's grid stage) |
