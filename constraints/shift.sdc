@@ -44,7 +44,8 @@ set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_link_n rst_host_n
 # analysis does not turn off, so the D checks are disabled in this mode.
 set_disable_timing -from CLK -to D [get_lib_cells {*/SDFHx*_ASAP7_75t_*}]
 
-# A synchroniser's first stage stays off the chains with SI on its D net.
-# In shift its output reaches only the D pin of its second stage, which is
-# not selected, so nothing that it captures in this mode is observed.
-set_false_path -hold -to [get_pins -quiet {*sync.meta*/SI}]
+# A synchroniser's first stage stays off the chains, with SI on its own D
+# net or behind delay cells from it. What it takes at the last shift edge
+# reaches the logic behind its second stage at the capture pulses, so hold
+# at its SI is timed here like any other; the flow repairs it with delay
+# cells on the SI leg (delay_sync_first_stages in flow/repair.tcl).

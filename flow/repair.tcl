@@ -126,3 +126,108 @@ proc delay_scan_inputs {cell count} {
     }
     puts "delay_scan_inputs: $added delay cells ($cell) on 16 scan inputs"
 }
+
+# The synchronisers' first stages are off the chains, with SI on their own
+# D net. In shift mode every domain runs on clk_test through its own tree,
+# and the paths into a first stage come from another domain's tree: on run
+# 18's final database, 23 of the 45 first-stage SI pins missed hold in
+# shift, by up to 0.173 ns (the ring tree into the link tree). The flow's
+# constraints are the functional ones, where these paths are asynchronous
+# crossings without a hold check, so repair never sees them. Each SI pin
+# whose shift-mode hold slack is short gets its own net, behind a string
+# of delay cells from the D net; the D leg, which carries the crossing in
+# function, keeps its timing.
+#
+# The slack is read in a session of its own (flow/shift_hold_probe.tcl)
+# with the shift constraints, on placement parasitics, from a probe copy of
+# the database. A pin gets one cell per 28 ps short of a 20 ps margin (the
+# cell's delay at FF, light load, early derate), at most eight, and each
+# only while the functional setup slack at SI, read again after every cell,
+# keeps 90 ps (a cell at SS, late derate) and the margin in hand: sign-off
+# times SI in func too, and the reset gate in front of each first stage
+# brings paths from its own domain to it. A pin left short is printed, and
+# sign-off's shift-mode hold shows it.
+proc delay_sync_first_stages {cell} {
+    set probe_db $::env(FLOW_BUILD)/shift_hold_probe.odb
+    set probe_out $::env(FLOW_BUILD)/shift_hold_probe.txt
+    write_db $probe_db
+    file delete -force $probe_out
+    if {[catch {exec env SHIFT_PROBE_ODB=$probe_db SHIFT_PROBE_OUT=$probe_out \
+            openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/shift_hold_probe.tcl \
+            >@ stdout 2>@ stderr} message]} {
+        puts "delay_sync_first_stages: FAIL the shift-mode probe stopped: $message"
+        exit 1
+    }
+    if {![file exists $probe_out]} {
+        puts "delay_sync_first_stages: FAIL the shift-mode probe wrote no $probe_out"
+        exit 1
+    }
+    set margin_ps 20.0
+    set cell_ps 28.0
+    set cell_slow_ps 90.0
+    set short 0
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pins 0
+    set delayed 0
+    set added 0
+    set handle [open $probe_out]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq ""} {
+            continue
+        }
+        if {![regexp {^(\S+) (-?[0-9.]+|inf)$} $line -> name slack]} {
+            puts "delay_sync_first_stages: FAIL unread probe line '$line'"
+            exit 1
+        }
+        incr pins
+        if {$slack eq "inf"} {
+            puts "delay_sync_first_stages: FAIL $name has no shift-mode hold check"
+            exit 1
+        }
+        if {$slack >= $margin_ps} {
+            continue
+        }
+        # OpenSTA's names carry plain brackets, which its patterns read as
+        # a character class
+        set pattern [string map {[ \\[ ] \\]} $name]
+        set pin [get_pins -quiet $pattern]
+        if {[llength $pin] != 1} {
+            puts "delay_sync_first_stages: FAIL no single pin $name"
+            exit 1
+        }
+        # The functional constraints time SI too, on the paths through the
+        # synchroniser's reset gate within its own domain: a cell goes in
+        # only while the functional setup slack at SI, read again after
+        # each one, keeps a cell's delay and the margin in hand
+        set needed [expr {int(ceil(($margin_ps - $slack) / $cell_ps))}]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        set tag sync_si_[incr delayed]
+        set count 0
+        while {$count < min($needed, 8)} {
+            set setup [get_property [get_pins $pattern] slack_max]
+            if {$setup < $margin_ps + $cell_slow_ps} {
+                break
+            }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $pattern] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name ${tag}_delay_$count -net_name ${tag}_delay_$count
+            incr count
+            incr added
+        }
+        if {$count < $needed} {
+            incr short
+            puts [format "delay_sync_first_stages: %s needs %d cells; %d fit its functional setup slack (%.1f ps left)" \
+                $name $needed $count [get_property [get_pins $pattern] slack_max]]
+        }
+        puts [format "delay_sync_first_stages: %s shift hold %.1f ps, %d delay cells" $name $slack $count]
+    }
+    close $handle
+    file delete -force $probe_db
+    if {$pins == 0} {
+        puts "delay_sync_first_stages: FAIL the probe found no first-stage SI pin"
+        exit 1
+    }
+    puts "delay_sync_first_stages: $added delay cells ($cell) on $delayed of $pins first-stage SI pins, $short left short"
+}

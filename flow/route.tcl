@@ -89,6 +89,10 @@ source flow/repair.tcl
 # output register behind host_wready, and its worst-path-only repair
 # ended at -0.074 ns with 19.3 ns of TNS.
 #
+# The synchroniser first stages' SI pins get delay cells where shift-mode
+# hold is short (delay_sync_first_stages, flow/repair.tcl), as the scan
+# inputs do: the flow's functional constraints have no such check.
+#
 # Hold is not repaired here. On global-route parasitics hold repair ran
 # for over an hour on run 18's 6,040 endpoints without finishing its first
 # pass (run 12d: over 20 minutes on 2,534), while the setup repair above
@@ -100,6 +104,7 @@ if {$repair} {
     estimate_parasitics -global_routing
     repair_design_all -slew_margin 20 -cap_margin 10
     delay_scan_inputs HB4xp67_ASAP7_75t_L 3
+    delay_sync_first_stages HB4xp67_ASAP7_75t_L
 
     global_route -start_incremental
     join_fences

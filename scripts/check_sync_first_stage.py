@@ -3,23 +3,19 @@
 # check_sync_first_stage.py  --  what a synchroniser's first stage reaches
 # ============================================================================
 #
-# Proof, on a gate-level netlist, of the conditions that the shift-mode
-# constraints rely on for 'set_false_path -hold -to */sync.meta*/SI'
-# (constraints/shift.sdc):
+# Proof, on a gate-level netlist, of what the crossings and the scan plan
+# rely on at each synchroniser's first stage:
 #
 #   1. every scan flop that is a first stage of a cxl_sync (a name with
-#      'sync.meta') has its SI pin on its own D net, so it is on no chain;
+#      'sync.meta') has its SI pin on its own D net, or behind a string of
+#      one-input delay cells or buffers from that net (the shift-mode hold
+#      repair of flow/repair.tcl), so it is on no chain;
 #   2. the combinational fan-out of its output reaches no port, no SI or SE
 #      pin, no clock or reset pin and no macro: only the D pin of the same
 #      synchroniser's second stage (the same bit of 'q').
 #
-# With 1 and 2, what a first stage takes at a shift edge reaches only the
-# unselected leg of its second stage while scan_enable is high, so no shift
-# edge passes it on. This is not the whole of the exception's reason: the
-# value taken at the last shift edge is passed on by the second stage at
-# the first capture pulse of its domain, and the logic behind the second
-# stage is captured at the second pulse. That part has no proof here and
-# stands open in signoff/pending (shift_sync_hold).
+# Hold at the first stages' SI pins in shift is timed by the constraints
+# and repaired by the flow; this check does not stand in for it.
 #
 # Usage: check_sync_first_stage.py NETLIST.v
 # Exits 1 on any breach, on a netlist without such stages, and on any
@@ -93,11 +89,30 @@ def main():
     if not stages:
         fail("no synchroniser first stage with an SI pin in the netlist")
 
+    # net -> the instance that drives it
+    drivers = {}
+    for inst, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if is_output(cell, pin):
+                drivers[net] = inst
+
+    def si_source(net):
+        # Back through one-input delay cells and buffers, at most 12
+        for _ in range(12):
+            driver = drivers.get(net)
+            if driver is None:
+                return net
+            cell, pins = instances[driver]
+            if not re.match(r"^(HB\d|BUF)", cell) or set(pins) - {"A", "Y"}:
+                return net
+            net = pins["A"]
+        return net
+
     breaches = 0
     for name in stages:
         cell, pins = instances[name]
-        if pins.get("SI") != pins.get("D"):
-            print(f"FAIL {name}: SI on {pins.get('SI')}, D on {pins.get('D')}")
+        if "D" not in pins or si_source(pins["SI"]) != pins["D"]:
+            print(f"FAIL {name}: SI on {pins.get('SI')}, not on D ({pins.get('D')}) or behind delay cells from it")
             breaches += 1
         # The same bit of the same synchroniser's second stage
         match = re.match(r"^(.*sync)\.meta(\[\d+\])?\$", name)
@@ -135,7 +150,7 @@ def main():
     if breaches:
         print(f"check_sync_first_stage: FAIL, {breaches} breaches in {len(stages)} first stages")
         sys.exit(1)
-    print(f"check_sync_first_stage: PASS, {len(stages)} first stages: SI on D, "
+    print(f"check_sync_first_stage: PASS, {len(stages)} first stages: SI on D or behind delay cells from it, "
           "output only to the same bit's second stage D")
 
 

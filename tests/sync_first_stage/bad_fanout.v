@@ -1,6 +1,5 @@
-// Small netlist for scripts/check_sync_first_stage.py: one cxl_sync bit,
-// its first stage off the chains, its output only to the second stage's D
-// through the synchronous reset gate.
+// Netlist for scripts/check_sync_first_stage.py that must fail: the
+// first stage's output also reaches another flop's SI.
 module bad_fanout (clk, rst_n, d, scan_enable, si, so);
   input clk;
   input rst_n;

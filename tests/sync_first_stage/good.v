@@ -1,4 +1,4 @@
-// Small netlist for scripts/check_sync_first_stage.py: one cxl_sync bit,
+// Netlist for scripts/check_sync_first_stage.py that must pass: one cxl_sync bit,
 // its first stage off the chains, its output only to the second stage's D
 // through the synchronous reset gate.
 module good (clk, rst_n, d, scan_enable, si, so);

@@ -2,14 +2,18 @@
 # ============================================================================
 # run.sh  --  scripts/check_sync_first_stage.py on a good and two bad netlists
 # ============================================================================
-# The check must pass on good.v and fail on bad_chain.v (the first stage on
-# a scan chain) and bad_fanout.v (its output reaching another flop's SI).
+# The check must pass on good.v and good_delayed.v (SI behind two delay
+# cells from D) and fail on bad_chain.v (the first stage on a scan chain),
+# bad_delayed.v (the delay cells fed from the scan input) and bad_fanout.v
+# (its output reaching another flop's SI).
 set -u
 cd "$(dirname "$0")"
 check=../../scripts/check_sync_first_stage.py
 status=0
-python3 "$check" good.v || { echo "FAIL good.v was refused"; status=1; }
-for bad in bad_chain.v bad_fanout.v; do
+for good in good.v good_delayed.v; do
+    python3 "$check" "$good" || { echo "FAIL $good was refused"; status=1; }
+done
+for bad in bad_chain.v bad_delayed.v bad_fanout.v; do
     if python3 "$check" "$bad"; then
         echo "FAIL $bad passed"
         status=1

@@ -42,6 +42,14 @@ No `make signoff` from a clean checkout has ended yet. One started from
 commit ffee50e (run 20) gave run 18's placed and clock-tree databases bit
 for bit.
 
+Changed since run 18 and not yet through the flow: the shift-mode
+constraints no longer take hold off the synchronisers' first-stage SI
+pins, whose misses that exception hid (23 pins, worst -0.173 ns, timed on
+run 18's final database), and the global-route stage puts delay cells on
+those SI legs where shift hold is short (`delay_sync_first_stages`; on
+run 18's clock-tree database 66 cells, shift hold +30.8 ps and
+functional setup +29.3 ps at those pins on placement parasitics).
+
 Run 19 (`runs/19_tree_clustering.rst`) read where run 18's clk_link
 latency goes and tried the tree builder's clustering settings at the
 clock-tree stage; none met the insertion limit, and the flow is
