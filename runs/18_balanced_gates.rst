@@ -270,6 +270,34 @@ tool's summary:
   capture part is open (``shift_sync_hold`` in signoff/pending).
 - ``runs/signoff.csv`` holds this run's figures (``--record``).
 
+Eco repair on the routed database
+=================================
+
+``make build/flow/5_3_eco_repaired.odb`` (the eco stage's repair half,
+``flow/eco.tcl`` of commit a3f62d2, 14 threads) on run 18's
+``5_route.odb``, timed on parasitics extracted from its wires, both
+corners loaded:
+
+.. code-block:: text
+
+   eco: routed, before repair
+   worst slack max -62.71
+   worst slack min -37.91
+   eco: 62 slew and 0 capacitance violations
+   [INFO RSZ-0038] Inserted 27 buffers in 29 nets.
+       final |       5 |     271 |       52 |      6 |    87 |    +0.0% |  -24.380 |    -1750.0 |     -366.3 |     40 | u_host_port.u_w_out.out_data\[177\]$_DFFE_PP_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 2511 endpoints with hold violations.
+       final |       0 |       6 |            0 |    +0.5% |   5.000 |   0.000 | u_host_port.u_r_fifo.g_slot[3].slot_data[112]$_DFF_P_/SI
+   eco: 2183 cells new, resized or moved; 2626 routed nets to route again
+
+Setup went from -0.063 to -0.024 ns (40 endpoints), hold to +0.005 ns
+with 0.5% more area. The changed nets were not routed again: the eco
+route's detailed routing took 23 GB and 45 minutes for its first pass on
+run 17's database, and the machine was running the clean-checkout
+``make signoff`` beside it (run 20). The figures are the repair's own,
+on placement estimates for the changed nets.
+
 Not done in this run
 ====================
 
