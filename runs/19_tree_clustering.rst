@@ -12,7 +12,7 @@ clk_link: insertion 411.4 ps against 350 and skew 108.4 ps against 80
 (``make clock-report``, extracted wires, SS). This run reads where the
 latency goes on that database, and tries the tree builder's clustering
 settings on run 18's placed and stitched database (``3_scan_stitch.odb``,
-commit ffee50e), judged at the clock-tree stage. No flow file changed: each
+commit ffee50e), judged at the clock-tree stage (trials A, B, E and G). No flow file changed: each
 trial ran ``flow/cts.tcl`` with one edit, in a scratch folder, at two
 threads, beside other runs. None of the trials went further than the
 clock-tree stage.
@@ -131,6 +131,16 @@ its record:
      - -0.035
      - -3.8
      - 35,118
+   * - G
+     - run 18's, leaf buffer BUFx12f
+     - 297.1-425.6
+     - 128.5
+     - 47.2
+     - 827
+     - 5,267
+     - -0.039
+     - -4.7
+     - 35,521
 
 Reading:
 
@@ -143,9 +153,15 @@ Reading:
   builder then clusters without its buffer-capacitance rule (CTS-0090 is
   no longer printed) and the earliest sinks come 40 ps sooner, so skew
   rises past the limit in both fast domains.
-- No trial comes near the insertion limit: the latest sinks, now on
-  u_trace_pipe's first stage, stay at 380 to 395 ps on placement
-  parasitics. Meeting 350 ps is likely to need fewer levels between the
+- A stronger leaf buffer (G, ``-sink_clustering_buffer BUFx12f``, run
+  after the others, on one thread) halves the register tree's leaf
+  clusters (639 from 1,331) but leaves its median where it was (340.5 ps
+  at the balancing) and takes the latest gated flops to 425.6 ps; it was
+  tried because trial B's latest path spent 81 ps in a BUFx8 leaf driving
+  30 flops.
+- No trial comes near the insertion limit: the latest sinks stay at 380
+  to 426 ps on placement parasitics (u_trace_pipe's first stage in A, B
+  and E). Meeting 350 ps is likely to need fewer levels between the
   root and the leaves (a trunk that the flow places from the root to the
   sink region's centre, with the tree builder given the tap nets) rather
   than other clustering; this has not been tried.

@@ -78,6 +78,7 @@ run, as ``signoff run --record`` wrote them (run 18).
    19A  late pick              clock tree    -0.068     -17.1     +0.004  --        --      35,426      19_tree_clustering
    19B  late pick              clock tree    -0.035     -4.5      +0.004  --        --      35,127      19_tree_clustering
    19E  late pick              clock tree    -0.035     -3.8      +0.005  --        --      35,118      19_tree_clustering
+   19G  late pick              clock tree    -0.039     -4.7      +0.003  --        --      35,521      19_tree_clustering
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs
