@@ -27,7 +27,8 @@ Run 18's global-route row is read after repair on every failing endpoint
 (its area was not reported by the stage). Its sign-off row is its whole
 sign-off run; its DRC figure is the deck's count beyond the pending rows.
 Run 19's rows are trials of the tree builder's clustering on run 18's
-placement, each read at the clock-tree stage.
+placement, each read at the clock-tree stage. Run 20 is ``make signoff``
+from a clean checkout; its databases are run 18's, byte for byte.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
 run, as ``signoff run --record`` wrote them (run 18).
 
@@ -79,6 +80,7 @@ run, as ``signoff run --record`` wrote them (run 18).
    19B  late pick              clock tree    -0.035     -4.5      +0.004  --        --      35,127      19_tree_clustering
    19E  late pick              clock tree    -0.035     -3.8      +0.005  --        --      35,118      19_tree_clustering
    19G  late pick              clock tree    -0.039     -4.7      +0.003  --        --      35,521      19_tree_clustering
+   20   late pick              sign-off      -0.063     -4.1      -0.037  0         0       35,592      20_clean_checkout
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs
@@ -92,4 +94,7 @@ run, as ``signoff run --record`` wrote them (run 18).
                                       rows or the configuration, 7 open, 3 timed out
    18   whole ``signoff run``         SIGNOFF FAIL; 24 passed, ``constrained`` failed on a   18_balanced_gates
                                       stale pending row, 3 open (slack, clocks, electrical)
+   20   ``make signoff``, clean       SIGNOFF FAIL; run 18's items and figures; 24 passed,   20_clean_checkout
+        checkout                      ``constrained`` and ``record`` failed on the
+                                      checkout's stale records, 3 open
    ===  ============================  =====================================================  ===============

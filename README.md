@@ -15,11 +15,13 @@ macros and about 86,000 synthesised cells.
 
 ## Status
 
-The block is **not signed off**. The last whole `signoff run` is run 18's
-(signoff 1.6d, flow of commit 0b9696f with the configuration of ffee50e,
-RTL of 2e2b97d; verdict SIGNOFF FAIL), on a layout taken to GDS without
-the eco stage (`ECO=0`). Its record is `runs/18_balanced_gates.rst`, and
-every miss stands in `signoff/pending`.
+The block is **not signed off**. The last whole `signoff run`s are run
+18's (signoff 1.6d, flow of commit 0b9696f with the configuration of
+ffee50e, RTL of 2e2b97d; verdict SIGNOFF FAIL) and run 20's, the same
+layout rebuilt by `make signoff` from a clean checkout of ffee50e, with
+the same figures. Both take the layout to GDS without the eco stage
+(`ECO=0`). The records are `runs/18_balanced_gates.rst` and
+`runs/20_clean_checkout.rst`, and every miss stands in `signoff/pending`.
 
 - Passed (24 checks): lock, size, placement, structure, design, grid,
   bench (18 of 18), equiv, coverage (99.8% of lines, 99.4% of branches),
@@ -38,9 +40,14 @@ every miss stands in `signoff/pending`.
   (344.9 and 63.3 ps); the scan-shift simulation (16 chains, 214,160
   bits), `make sync-check` and the floorplan and scan check pass.
 
-No `make signoff` from a clean checkout has ended yet. One started from
-commit ffee50e (run 20) gave run 18's placed and clock-tree databases bit
-for bit.
+Run 20 (`runs/20_clean_checkout.rst`) is one `make signoff THREADS=14
+ECO=0` from a clean checkout of commit ffee50e, with an empty build:
+synthesis to GDS and views in 3 h 46 min, then the whole sign-off run and
+the own checks. It rebuilt run 18's databases bit for bit (the GDS
+differs only in its dates), and its sign-off gave run 18's figures and
+items in every mode and corner; its two failures beyond run 18's,
+`constrained` and `record`, came from that checkout's stale pending row
+and `runs/signoff.csv`, both brought up to date in commit aa8494d.
 
 Changed since run 18 and not yet through the flow: the shift-mode
 constraints no longer take hold off the synchronisers' first-stage SI
