@@ -292,11 +292,22 @@ corners loaded:
    eco: 2183 cells new, resized or moved; 2626 routed nets to route again
 
 Setup went from -0.063 to -0.024 ns (40 endpoints), hold to +0.005 ns
-with 0.5% more area. The changed nets were not routed again: the eco
-route's detailed routing took 23 GB and 45 minutes for its first pass on
-run 17's database, and the machine was running the clean-checkout
-``make signoff`` beside it (run 20). The figures are the repair's own,
-on placement estimates for the changed nets.
+with 0.5% more area. The figures are the repair's own, on placement
+estimates for the changed nets.
+
+The eco stage's routing half (``flow/eco_route.tcl``, 10 threads, run by
+hand once run 20's sign-off run had ended) stopped 22 minutes into its
+first detailed-routing pass, at 70% with 3,078 violations:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_flit_rx.u_crc.g_bit\[10\].g_group\[5\].sum$_DFFE_PP_/SE does not have access point
+   Error: eco_route.tcl, 46 DRT-1231
+
+The eco stage has therefore still not finished a run. Whether repair
+had changed the scan-enable net at that pin was not checked. The next
+step is to take the wires of the nets at pins without an access point
+off as well and route again.
 
 Not done in this run
 ====================

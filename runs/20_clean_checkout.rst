@@ -111,3 +111,37 @@ Open under their pending rows, as in run 18: ``slack`` (setup -0.063 ns
 at SS, outputs -0.0007 ns, hold -0.037 ns at FF, removal -0.010 ns in
 shift), ``electrical`` (62 slew pins at SS), ``clocks`` (clock slew at TT
 on 14 u_trace_pipe flops).
+
+Own checks
+==========
+
+The ``signoff`` target then runs the project's checks; each ran, and
+``make signoff`` ended with status 2 (08:03, 5 h 57 min in all), since
+the clock report fails:
+
+.. code-block:: text
+
+   FAIL func clk_link insertion               411.4 ps (limit 350)
+   FAIL func clk_link skew                    108.4 ps (limit 80)
+   PASS func clk_host insertion               344.9 ps (limit 350)
+   PASS func clk_host skew                     63.3 ps (limit 80)
+   PASS SLVT share of 107458 cells              7.3 % (limit 25)
+   PASS utilisation                            60.7 % (limit 70)
+   (capture: the same figures)
+   clock_report: FAIL
+   SCAN SHIFT PASS: 16 chains, 214160 bits checked
+   check_floorplan: 16 chains from scan_in to scan_out, 22912 flops, 45 synchroniser first stages off the chains
+   check_floorplan: PASS
+   pass  test modes, seed 1
+   pass  test modes, seed 2
+
+The target sends the four-state and clock-controller simulations' output
+to /dev/null, so they were run again by hand in the same checkout after
+the make had ended: ``PASS: control outputs known after reset, first
+read answered`` and ``CLOCK CONTROLLER PASS (48 captures)``, both with
+status 0. ``make sync-check`` came after ffee50e; the script of commit
+58ef95b on this run's netlist: ``check_sync_first_stage: PASS, 45 first
+stages``.
+
+The clock report's misses stand in signoff/pending (clock_insertion,
+clock_skew).

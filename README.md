@@ -60,10 +60,10 @@ functional setup +29.3 ps at those pins on placement parasitics).
 Run 19 (`runs/19_tree_clustering.rst`) read where run 18's clk_link
 latency goes and tried the tree builder's clustering settings at the
 clock-tree stage; none met the insertion limit, and the flow is
-unchanged. The eco stage repaired run 17's routed database to -0.0003 ns
-of setup with no hold miss on extracted parasitics (2,186 cells
-changed), but its routing of the changed nets has not yet finished a
-run.
+unchanged. The eco stage's repair took run 18's routed database to
+-0.024 ns of setup and +0.005 ns of hold on extracted parasitics (2,183
+cells changed; run 17's: -0.0003 ns), but its routing of the changed nets
+has not yet finished a run (run 18's stopped on DRT-1231).
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
@@ -130,7 +130,7 @@ scan check.
 | `make sync-check` | the synchronisers' first stages on the final netlist: off the chains, outputs only to their own second stage |
 | `make layout-image`, `make layout-image-final` | pictures of the placed and the routed layout |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | every stage from a clean checkout, then `signoff run` and the own checks |
+| `make signoff` | every stage from a clean checkout, then `signoff run` and the own checks (run 20: `THREADS=14 ECO=0`, about 6 hours) |
 
 Each stage saves its database under `build/flow/` and runs again only when
 the content of one of its inputs or settings changes. `THREADS` (default 8)
@@ -141,8 +141,9 @@ global-route parasitics and `DROUTE_END_ITER` brings the last detailed
 routing pass forward. Such a run is not a sign-off run. After detailed
 routing, `make eco` repairs slew, setup and hold on parasitics extracted
 from the wires and routes the changed nets again (its routing step has
-not yet finished a run: it crashed in run 13a, and in run 17 the machine's
-memory limit ended it beside a sign-off run); `ECO=0` takes the routed database to the final stage
+not yet finished a run: it crashed in run 13a, in run 17 the machine's
+memory limit ended it beside a sign-off run, and on run 18's database it
+stopped on a pin without an access point, DRT-1231); `ECO=0` takes the routed database to the final stage
 without it. The final stage draws the power grid again from
 `flow/grid.tcl` and adds fill. `CTS_ROOT_NETS=0` builds the clock trees
 from the constraints' roots instead of the three root nets.
@@ -170,10 +171,10 @@ input, as its run record says.
 
 | Check | Command | Last result |
 |---|---|---|
-| Clock controllers: exactly two capture pulses one period apart, in both domains | `tests/clock_controller/run.sh` | pass |
+| Clock controllers: exactly two capture pulses one period apart, in both domains | `tests/clock_controller/run.sh` | pass (run 20: 48 captures) |
 | Four-state reset: no control output unknown after reset, first read answered | `tests/four_state/run.sh` | pass on the RTL of 2e2b97d |
-| Scan shift through every chain of the netlist | `make scan-shift` | pass on run 18's final netlist: 16 chains, 214,160 bits |
+| Scan shift through every chain of the netlist | `make scan-shift` | pass on run 18's and run 20's final netlist: 16 chains, 214,160 bits |
 | Synchroniser first stages off the chains, outputs only to their own second stage | `make sync-check`; `tests/sync_first_stage/run.sh` (CI) refuses two bad netlists | pass on run 18's final netlist: 45 first stages |
 | Insertion delay, skew, SLVT share, utilisation | `make clock-report` | fail on run 18's extracted final database: clk_link insertion 411.4 ps and skew 108.4 ps; clk_host 344.9 and 63.3 ps pass; SLVT 7.3%, utilisation 60.7% |
-| Floorplan and scan targets, chains from scan_in to scan_out | `make check-floorplan` | pass on the placed database (CI) and on run 17's final database |
+| Floorplan and scan targets, chains from scan_in to scan_out | `make check-floorplan` | pass on the placed database (CI) and on run 20's final database |
 | Bump feed points for the drop analysis | `scripts/power_sources.tcl` writes `signoff/power_sources.toml` | generated from the grid of `flow/grid.tcl` (run 13b's grid stage) |
