@@ -112,3 +112,9 @@ min    = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 13
+
+# Outline fixed at RTL freeze: die 280.80 um x 211.14 um (4:3, 53% at the floorplan)
+[[goal]]
+figure = "die_area_um2"
+min    = 59280
+max    = 59300
