@@ -134,6 +134,35 @@ module cxl_tracker #(
         return first;
     endfunction
 
+    // Same, with the entries at or after the oldest given as a mask, so that
+    // the comparison with the base is made a cycle earlier, at a register
+    function automatic logic [N-1:0] oldest_first_from(input logic [N-1:0] candidates,
+                                                       input logic [N-1:0] at_or_after_base);
+        logic [N-1:0] upper;
+        logic [N-1:0] pool;
+        logic [N-1:0] earlier;
+        logic [N-1:0] first;
+        upper = candidates & at_or_after_base;
+        pool = (|upper) ? upper : candidates;
+        for (int i = 0; i < N; i++) begin
+            earlier = '0;
+            for (int j = 0; j < i; j++) begin
+                earlier[j] = pool[j];
+            end
+            first[i] = pool[i] & ~(|earlier);
+        end
+        return first;
+    endfunction
+
+    // Entries at or after an index, as a mask
+    function automatic logic [N-1:0] at_or_after(input index_t base);
+        logic [N-1:0] mask;
+        for (int i = 0; i < N; i++) begin
+            mask[i] = index_t'(i) >= base;
+        end
+        return mask;
+    endfunction
+
     // Same, as {found, index}
     function automatic logic [IW:0] oldest(input logic [N-1:0] candidates, input index_t base);
         return {|candidates, encode(oldest_first(candidates, base))};
@@ -242,6 +271,10 @@ module cxl_tracker #(
 
     index_t        tail_q;
     index_t        release_q;
+    // at_or_after(release_q), kept as a register: the pick's age order then
+    // starts at flops and not at a comparison with release_q (setup at SS in
+    // run 18's sign-off report, u_tracker.release_q to pick_line_q)
+    logic [N-1:0]  release_upper_q;
 
     // ------------------------------------------------------------------------
     // Request register
@@ -762,19 +795,33 @@ module cxl_tracker #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            tail_q      <= '0;
-            release_q   <= '0;
-            tail_free_q <= 1'b1;
+            tail_q          <= '0;
+            release_q       <= '0;
+            release_upper_q <= '1;
+            tail_free_q     <= 1'b1;
         end else begin
             tail_free_q <= ~entry_valid_q[alloc ? step(tail_q) : tail_q];
             if (alloc) begin
                 tail_q <= step(tail_q);
             end
             if (release_event) begin
-                release_q <= step(release_q);
+                release_q       <= step(release_q);
+                release_upper_q <= at_or_after(step(release_q));
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // The registered mask equals the comparison with release_q that it
+    // replaces, in every cycle out of reset
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (release_upper_q == at_or_after(release_q))
+                else $error("tracker: release mask %h differs from release index %0d",
+                            release_upper_q, release_q);
+        end
+    end
+`endif
 
     // Look one entry ahead so that the release cycle only gates. Both the
     // current entry and the one after it are read out, and the release of
@@ -977,7 +1024,7 @@ module cxl_tracker #(
         end
     end
 
-    assign lookup_first = oldest_first(lookup_left, release_q);
+    assign lookup_first = oldest_first_from(lookup_left, release_upper_q);
 
     for (genvar s = 0; s < 2; s++) begin : g_start
         // s stands for engine_start
@@ -999,7 +1046,7 @@ module cxl_tracker #(
         // After an update start is refused by the store, one lookup goes first
         assign engine_idle_next = ((engine_state_q == ENG_IDLE) & (s == 0)) | engine_finish;
         assign engine_skipped   = engine_want & (s == 0);
-        assign engine_first     = oldest_first(engine_left, release_q);
+        assign engine_first     = oldest_first_from(engine_left, release_upper_q);
         assign take_engine_s    = engine_idle_next & (|engine_left)
                                 & ~(engine_skipped & (|lookup_left));
         assign pick_first_s     = take_engine_s ? engine_first : lookup_first;
