@@ -37,7 +37,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 # ----------------------------------------------------------------------------
 
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/4_cts.odb flow/route.tcl flow/repair.tcl flow/shift_hold_probe.tcl constraints/shift.sdc $(FLOW_COMMON),$(FLOW_SDC) $(ROUTE_ALLOW_OVERFLOW) $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR))
+	$(call stamp,$(FLOW_BUILD)/4_cts.odb flow/route.tcl flow/wire_rc.tcl flow/repair.tcl flow/shift_hold_probe.tcl constraints/shift.sdc $(FLOW_COMMON),$(FLOW_SDC) $(ROUTE_ALLOW_OVERFLOW) $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR))
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/4_cts.odb
 	$(call stage,flow/route.tcl,5_1_global_route)
 

@@ -4,6 +4,7 @@
 
 read_db $::env(FLOW_BUILD)/4_cts.odb
 source flow/setup.tcl
+source flow/wire_rc.tcl
 set ::clock_tree_built 1
 read_flow_sdc
 
