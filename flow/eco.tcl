@@ -89,6 +89,19 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
+# New and resized cells keep one site free on each side. The router's pin
+# access is worked out for each row of abutting cells, and a repair cell
+# placed against an unchanged flop left its SE pin without an access point
+# (DRT-1231, run 18's eco stage).
+set padded 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+    }
+}
+puts "eco: $padded new or resized cells legalised with one free site on each side"
 join_fences
 if {[catch {detailed_placement} message]} {
     puts "eco: legalisation failed ($message); again with a reach of 2000 by 400 um, wider than the die"

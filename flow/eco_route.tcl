@@ -20,30 +20,95 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # The trunk's rules are off for global routing, as in the global-route stage
-set trunk_rules {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend trunk_rules $net $rule
-        $net setNonDefaultRule NULL
+proc route_guides {} {
+    set trunk_rules {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend trunk_rules $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(FLOW_BUILD)/5_4_eco_congestion.rpt
+    foreach {net rule} $trunk_rules {
+        $net setNonDefaultRule $rule
     }
 }
-global_route -start_incremental
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(FLOW_BUILD)/5_4_eco_congestion.rpt
-foreach {net rule} $trunk_rules {
-    $net setNonDefaultRule $rule
-}
+route_guides
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# A pin that the router finds without an access point (DRT-1231) stops
+# detailed routing. The wires of every net on that cell and on the cells
+# beside it in its row are taken off, those nets get new guides, and routing
+# starts again, at most four times.
+proc row_neighbours {inst} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set reach [expr {2 * [[$inst getMaster] getHeight]}]
+    set found {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box yMin] == [$box yMin]
+            && [$other_box xMax] >= [$box xMin] - $reach
+            && [$other_box xMin] <= [$box xMax] + $reach} {
+            lappend found $other
+        }
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
 set last_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-detailed_route \
-    -output_drc      $::env(FLOW_BUILD)/5_4_eco_drc.rpt \
-    -droute_end_iter $last_iteration \
-    -verbose         1
+set attempt 1
+while {1} {
+    set transcript $::env(FLOW_BUILD)/5_4_eco_route_attempt$attempt.txt
+    set failed [catch {
+        tee -file $transcript {
+            detailed_route \
+                -output_drc      $::env(FLOW_BUILD)/5_4_eco_drc.rpt \
+                -droute_end_iter $last_iteration \
+                -verbose         1
+        }
+    } message]
+    if {!$failed} {
+        break
+    }
+    set channel [open $transcript]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$pins eq "" || $attempt == 5} {
+        error "eco: detailed routing stopped on attempt $attempt: $message"
+    }
+    set cleared 0
+    foreach {line pin} $pins {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no cell $name for the pin $pin that DRT-1231 names"
+        }
+        foreach cell [row_neighbours $inst] {
+            foreach iterm [$cell getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+        }
+        puts "eco: $pin has no access point; wires of $cleared nets around [$inst getName] taken off"
+    }
+    route_guides
+    incr attempt
+}
+puts "eco: detailed routing done on attempt $attempt"
 check_antennas -report_file $::env(FLOW_BUILD)/5_4_eco_antenna.rpt
 
 write_db $::env(FLOW_BUILD)/5_eco.odb
