@@ -67,14 +67,11 @@ set last_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_E
 set attempt 1
 while {1} {
     set transcript $::env(FLOW_BUILD)/5_4_eco_route_attempt$attempt.txt
-    set failed [catch {
-        tee -file $transcript {
-            detailed_route \
-                -output_drc      $::env(FLOW_BUILD)/5_4_eco_drc.rpt \
-                -droute_end_iter $last_iteration \
-                -verbose         1
-        }
-    } message]
+    set route [list detailed_route \
+        -output_drc      $::env(FLOW_BUILD)/5_4_eco_drc.rpt \
+        -droute_end_iter $last_iteration \
+        -verbose         1]
+    set failed [catch {tee -file $transcript $route} message]
     if {!$failed} {
         break
     }
