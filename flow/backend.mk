@@ -148,8 +148,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval \
 $(VIEWS_DIR)/muang_cxl_%.lib:
 	$(call view_session,flow/views.tcl,lib_$*,VIEW_CORNER=$(word 1,$(subst _, ,$*)) VIEW_MODE=$(word 2,$(subst _, ,$*)) VIEW_OUTPUT=lib)
 
-$(VIEWS_DIR)/muang_cxl.v: $(FLOW_BUILD)/6_final.odb
-	@mkdir -p $(VIEWS_DIR)
+$(VIEWS_DIR)/muang_cxl.v: $(VIEWS_DIR)/views.hash
 	cp $(FLOW_BUILD)/6_final.v $@
 
 $(VIEWS_DIR)/muang_cxl.gds: $(FLOW_BUILD)/6_final.gds
@@ -158,8 +157,11 @@ $(VIEWS_DIR)/muang_cxl.gds: $(FLOW_BUILD)/6_final.gds
 
 view-files: $(VIEWS_DIR)/muang_cxl.gds $(VIEWS_DIR)/muang_cxl.lef $(VIEWS_DIR)/muang_cxl.v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS)
 
+# The final database is built by then, so the sessions' make takes it as it
+# is rather than checking every stage again; the views' hash stamp still
+# sees any change in it.
 views: gds
-	$(MAKE) --no-print-directory -j $(VIEW_SESSIONS) view-files
+	$(MAKE) --no-print-directory -j $(VIEW_SESSIONS) -o $(FLOW_BUILD)/6_final.odb view-files
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed design
