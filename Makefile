@@ -54,4 +54,5 @@ signoff: gds views
 	$(MAKE) test-modes || status=1; \
 	tests/four_state/run.sh > /dev/null || status=1; \
 	tests/clock_controller/run.sh > /dev/null || status=1; \
+	$(MAKE) controller-netlist || status=1; \
 	exit $$status

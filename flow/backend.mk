@@ -8,7 +8,7 @@
 
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: scan-stitch cts global-route route eco final gds views view-files clock-report scan-shift sync-check layout-image-final
+.PHONY: scan-stitch cts global-route route eco final gds views view-files clock-report scan-shift sync-check controller-netlist layout-image-final
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -175,6 +175,15 @@ clock-report:
 
 scan-shift: $(FLOW_BUILD)/6_final.odb
 	tests/scan_shift/run.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.txt
+
+# Both clock controllers cut from the final netlist with their routed
+# delays at SS and FF. scan_enable moves at the latest time that the
+# integration notes allow before a rising edge of clk_test.
+SCAN_ENABLE_LEAD_PS ?= 3000
+
+controller-netlist: $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/muang_cxl.spef
+	SCAN_ENABLE_LEAD_PS=$(SCAN_ENABLE_LEAD_PS) tests/clock_controller/netlist.sh \
+		$(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/muang_cxl.spef
 
 # The synchronisers' first stages: off the chains, and their outputs only
 # to their own second stages (the shift-mode hold exception on their SI)

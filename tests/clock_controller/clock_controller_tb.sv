@@ -10,7 +10,6 @@ module clock_controller_tb;
     localparam realtime HOST_HALF  = 0.501;
     localparam realtime HOST_PHASE = 0.138;
     localparam realtime TEST_HALF  = 5.000;
-    localparam realtime LATEST     = 0.001;
     localparam int      CAPTURES   = 48;
 
     logic clk_link          = 1'b0;
@@ -27,6 +26,12 @@ module clock_controller_tb;
     integer failures = 0;
     integer captures = 0;
     integer seed     = 7;
+
+    // The latest scan_enable change before a rising edge of clk_test at the
+    // ports, in ps. The RTL takes it up to the edge; the netlist needs the
+    // time that scan_enable takes to reach the controllers' latches.
+    integer  latest_ps = 1;
+    realtime latest;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -48,8 +53,64 @@ module clock_controller_tb;
     end
 
     // ------------------------------------------------------------------------
-    // Controllers and monitors
+    // Controllers
     // ------------------------------------------------------------------------
+
+    logic link_fast_side;
+    logic link_test_side;
+    logic host_fast_side;
+    logic host_test_side;
+    logic link_test_latch;
+    logic host_test_latch;
+
+`ifdef NETLIST
+
+    // Both controllers as cut from the final netlist, each with one branch
+    // of its tree down to a flop, with the delays of the routed block
+    logic  link_leaf;
+    logic  host_leaf;
+    string sdf;
+
+    muang_cxl u_controllers (
+        .clk_link          (clk_link),
+        .clk_host          (clk_host),
+        .clk_test          (clk_test),
+        .test_mode         (test_mode),
+        .scan_enable       (scan_enable),
+        .test_capture_host (test_capture_host),
+        .link_root         (link_root),
+        .host_root         (host_root),
+        .link_leaf         (link_leaf),
+        .host_leaf         (host_leaf)
+    );
+
+    assign link_fast_side = u_controllers.\u_link_clock.fast_gated ;
+    assign link_test_side = u_controllers.\u_link_clock.test_gated ;
+    assign host_fast_side = u_controllers.\u_host_clock.fast_gated ;
+    assign host_test_side = u_controllers.\u_host_clock.test_gated ;
+
+    assign link_test_latch = u_controllers.\u_link_clock.test_latch ;
+    assign host_test_latch = u_controllers.\u_host_clock.test_latch ;
+
+    initial begin
+        if (!$value$plusargs("sdf=%s", sdf)) begin
+            $display("CLOCK CONTROLLER FAIL: no +sdf file");
+            $finish;
+        end
+        $sdf_annotate(sdf, u_controllers);
+    end
+
+    clock_leaf_monitor u_link_leaf_monitor (
+        .clk_leaf (link_leaf),
+        .clear    (clear)
+    );
+
+    clock_leaf_monitor u_host_leaf_monitor (
+        .clk_leaf (host_leaf),
+        .clear    (clear)
+    );
+
+`else
 
     cxl_clock_controller u_link (
         .clk_fast       (clk_link),
@@ -69,18 +130,36 @@ module clock_controller_tb;
         .clk_out        (host_root)
     );
 
+    assign link_fast_side = u_link.fast_gated;
+    assign link_test_side = u_link.test_gated;
+    assign host_fast_side = u_host.fast_gated;
+    assign host_test_side = u_host.test_gated;
+
+    assign link_test_latch = u_link.test_latch;
+    assign host_test_latch = u_host.test_latch;
+
+`endif
+
+    // ------------------------------------------------------------------------
+    // Monitors
+    // ------------------------------------------------------------------------
+
     clock_edge_monitor u_link_monitor (
-        .clk_fast (clk_link),
-        .clk_test (clk_test),
-        .clk_out  (link_root),
-        .clear    (clear)
+        .clk_fast  (clk_link),
+        .clk_test  (clk_test),
+        .clk_out   (link_root),
+        .fast_side (link_fast_side),
+        .test_side (link_test_side),
+        .clear     (clear)
     );
 
     clock_edge_monitor u_host_monitor (
-        .clk_fast (clk_host),
-        .clk_test (clk_test),
-        .clk_out  (host_root),
-        .clear    (clear)
+        .clk_fast  (clk_host),
+        .clk_test  (clk_test),
+        .clk_out   (host_root),
+        .fast_side (host_fast_side),
+        .test_side (host_test_side),
+        .clear     (clear)
     );
 
     // ------------------------------------------------------------------------
@@ -113,6 +192,13 @@ module clock_controller_tb;
         expect_value({label, ", host test edges"}, u_host_monitor.test_edges, 0);
         expect_value({label, ", stray edges"}, u_link_monitor.stray_edges + u_host_monitor.stray_edges, 0);
         expect_value({label, ", short phases"}, u_link_monitor.short_phases + u_host_monitor.short_phases, 0);
+`ifdef NETLIST
+        if (u_link_leaf_monitor.edges < 49 || u_host_leaf_monitor.edges < 49) begin
+            $display("FAIL %s: leaf clocks not running", label);
+            failures = failures + 1;
+        end
+        expect_value({label, ", leaf short phases"}, u_link_leaf_monitor.short_phases + u_host_leaf_monitor.short_phases, 0);
+`endif
         $display("%-44s link %0d/%0d host %0d/%0d root/source edges", label,
                  u_link_monitor.fast_edges, u_link_monitor.fast_clocks,
                  u_host_monitor.fast_edges, u_host_monitor.fast_clocks);
@@ -128,6 +214,11 @@ module clock_controller_tb;
         expect_value("shift, fast edges", u_link_monitor.fast_edges + u_host_monitor.fast_edges, 0);
         expect_value("shift, stray edges", u_link_monitor.stray_edges + u_host_monitor.stray_edges, 0);
         expect_value("shift, short phases", u_link_monitor.short_phases + u_host_monitor.short_phases, 0);
+`ifdef NETLIST
+        expect_value("shift, link leaf edges", u_link_leaf_monitor.edges, cycles);
+        expect_value("shift, host leaf edges", u_host_leaf_monitor.edges, cycles);
+        expect_value("shift, leaf short phases", u_link_leaf_monitor.short_phases + u_host_leaf_monitor.short_phases, 0);
+`endif
     endtask
 
     // scan_enable falls fall_lead before a rising edge of clk_test and rises
@@ -179,6 +270,24 @@ module clock_controller_tb;
         $display("capture %2d %s  fall %5.3f rise %5.3f%s  link %0d host %0d pulses  spacing %5.3f ns",
                  captures, host ? "host" : "link", fall_lead, rise_lead, rise_while_high ? " (high)" : "       ",
                  u_link_monitor.fast_edges, u_host_monitor.fast_edges, host ? host_spacing : link_spacing);
+`ifdef NETLIST
+        // At the flops every edge arrives, the last test edge included
+        link_spacing = u_link_leaf_monitor.edge_time[1] - u_link_leaf_monitor.edge_time[0];
+        host_spacing = u_host_leaf_monitor.edge_time[1] - u_host_leaf_monitor.edge_time[0];
+        expect_value("capture, link leaf edges", u_link_leaf_monitor.edges, link_want + 1);
+        expect_value("capture, host leaf edges", u_host_leaf_monitor.edges, host_want + 1);
+        expect_value("capture, leaf short phases", u_link_leaf_monitor.short_phases + u_host_leaf_monitor.short_phases, 0);
+        if (!host && u_link_leaf_monitor.edges == 3 && (link_spacing < 0.9995 || link_spacing > 1.0005)) begin
+            $display("FAIL capture, link leaf pulse spacing %0.3f ns", link_spacing);
+            failures = failures + 1;
+        end
+        if (host && u_host_leaf_monitor.edges == 3 && (host_spacing < 1.0015 || host_spacing > 1.0025)) begin
+            $display("FAIL capture, host leaf pulse spacing %0.3f ns", host_spacing);
+            failures = failures + 1;
+        end
+        $display("           at the flops                    link %0d host %0d edges   spacing %5.3f ns",
+                 u_link_leaf_monitor.edges, u_host_leaf_monitor.edges, host ? host_spacing : link_spacing);
+`endif
         captures = captures + 1;
     endtask
 
@@ -190,9 +299,18 @@ module clock_controller_tb;
         realtime fall_lead;
         realtime rise_lead;
 
-        // Power-up in functional mode with clk_test stopped high
+        void'($value$plusargs("scan_enable_lead_ps=%d", latest_ps));
+        latest = 0.001 * latest_ps;
+        $display("scan_enable moves %0d ps before a rising edge of clk_test at the latest", latest_ps);
+
+        // Power-up in functional mode with clk_test stopped high. Each root's
+        // delay from its fast clock is learnt here, with clk_test stopped.
         #20;
+        u_link_monitor.learn_fast = 1'b1;
+        u_host_monitor.learn_fast = 1'b1;
         check_functional("power-up, clk_test stopped high");
+        u_link_monitor.learn_fast = 1'b0;
+        u_host_monitor.learn_fast = 1'b0;
 
         // Leave 1 in the test select latches, then stop clk_test high
         test_mode      = 1'b1;
@@ -201,27 +319,33 @@ module clock_controller_tb;
         #30;
         @(posedge clk_test);
         test_clock_run = 1'b0;
-        expect_value("link test latch holds 1", u_link.test_latch, 1);
-        expect_value("host test latch holds 1", u_host.test_latch, 1);
+        expect_value("link test latch holds 1", link_test_latch, 1);
+        expect_value("host test latch holds 1", host_test_latch, 1);
         #7;
         test_mode = 1'b0;
         #20;
         check_functional("select storage 1, clk_test stopped high");
-        expect_value("link test latch still 1", u_link.test_latch, 1);
-        expect_value("host test latch still 1", u_host.test_latch, 1);
+        expect_value("link test latch still 1", link_test_latch, 1);
+        expect_value("host test latch still 1", host_test_latch, 1);
 
         // Shift and capture
         test_mode      = 1'b1;
         scan_enable    = 1'b1;
         test_clock_run = 1'b1;
         repeat (4) @(posedge clk_test);
+        u_link_monitor.learn_test = 1'b1;
+        u_host_monitor.learn_test = 1'b1;
         check_shift(3);
+        u_link_monitor.learn_test = 1'b0;
+        u_host_monitor.learn_test = 1'b0;
+        $display("root delays: link from clk_link %6.4f ns, from clk_test %6.4f ns; host from clk_host %6.4f ns, from clk_test %6.4f ns",
+                 u_link_monitor.fast_delay, u_link_monitor.test_delay, u_host_monitor.fast_delay, u_host_monitor.test_delay);
         for (int i = 0; i < CAPTURES; i++) begin
-            fall_lead = LATEST;
-            rise_lead = LATEST;
+            fall_lead = latest;
+            rise_lead = latest;
             if (i % 4 == 2) begin
-                fall_lead = 0.001 * ($urandom(seed) % 4900 + 1);
-                rise_lead = 0.001 * ($urandom(seed) % 4900 + 1);
+                fall_lead = latest + 0.001 * ($urandom(seed) % (4900 - latest_ps + 1));
+                rise_lead = latest + 0.001 * ($urandom(seed) % (4900 - latest_ps + 1));
                 seed      = seed + 1;
             end
             capture(i % 2 == 1, fall_lead, rise_lead, i % 8 == 5);
