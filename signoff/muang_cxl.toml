@@ -236,3 +236,17 @@ reason = "FIFO words are read only at slots that the synchronised write pointer 
 scheme = "qualified"
 from   = ["u_config_ring.window_hi", "u_config_ring.window_lo", "u_config_ring.crc_held", "u_config_ring.replay_held"]
 reason = "held data of the ring handshakes, taken only after the synchronised request"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract and timing models kept under views/ are make views' output
+# for the last hand-off, and must equal what it writes from this database.
+[[rebuilt]]
+committed = "views/muang_cxl.lef"
+built     = "build/views/muang_cxl.lef"
+
+[[rebuilt]]
+committed = "views/muang_cxl_*.lib"
+built     = "build/views/muang_cxl_*.lib"
