@@ -31,6 +31,8 @@ placement, each read at the clock-tree stage. Run 20 is ``make signoff``
 from a clean checkout; its databases are run 18's, byte for byte.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
 run, as ``signoff run --record`` wrote them (run 18).
+The hand-off views and the clock controllers' netlist simulation on run
+18's final database are recorded in 18_handoff_views.
 
 .. table:: Flow runs
 
