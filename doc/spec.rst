@@ -628,24 +628,40 @@ Clock insertion delay
 =====================
 
 Insertion delay is limited to 350 ps from the clock port to the sinks, the
-controller included. It is split as follows.
+controller included, and skew within each fast domain to 80 ps, both at SS on
+extracted wires. The budget below splits the latest clk_link sink's delay
+into the parts of the tree. The measured column is run 18's clock-tree stage
+on placement parasitics, read stage by stage on its earliest and latest
+clk_link sinks (run 21 record, trials of the tree structure).
 
-.. table:: Insertion-delay budget
+.. table:: Insertion-delay budget of clk_link at SS
    :widths: auto
 
-   ===================================  ======
-   Part                                 Budget
-   ===================================  ======
-   Port buffer and clock controller     60 ps
-   Trunk on M6 and M7, double width     120 ps
-   Leaf levels                          170 ps
-   Total                                350 ps
-   ===================================  ======
+   ===========================================  ======  ============
+   Part                                         Budget  Run 18
+   ===========================================  ======  ============
+   Port buffer and clock controller             60 ps   70 ps
+   Root wire from the north edge to the trunk   15 ps   29 ps
+   Trunk and tree levels (seven stages)         160 ps  190 ps
+   Leaf buffer and leaf wire                    40 ps   25 to 90 ps
+   Clock gate copy                              30 ps   44 ps
+   Growth on routed wires                       15 ps   15 ps
+   Margin                                       30 ps   none
+   Total                                        350 ps  397 to 411 ps
+   ===========================================  ======  ============
 
-An LVT tree with the controller comes to about 370 ps at the slow corner, so
-the clock buffers and controller cells are SLVT. The flops stay LVT, and
-SLVT stays under 25% of the cells. Skew within each fast domain is at most
-80 ps.
+A tree stage of SLVT BUFx12f with its wire costs about 25 ps at SS, so the
+budget allows seven stages between the controller and the leaf buffers.
+Routing added about 15 ps of insertion and 30 ps of skew on clk_link in run
+18, so the clock-tree stage must leave its latest sink at 335 ps or less and
+its skew at 50 ps or less on placement parasitics.
+
+A sink behind a clock gate copy is one gate delay later than a flop on the
+same leaf, so the copies must hang one level above the leaf buffers of the
+free-running flops, and no balancing buffer is allowed at the end of a leaf
+wire. An LVT tree with the controller comes to about 370 ps at SS, so the
+clock buffers and controller cells are SLVT. The flops stay LVT, and SLVT
+stays under 25% of the cells.
 
 Cell estimates
 ==============
