@@ -122,16 +122,18 @@ views: $(VIEWS_DIR)/muang_cxl_slow.lib $(VIEWS_DIR)/muang_cxl_fast.lib
 # Own checks on the routed design
 # ----------------------------------------------------------------------------
 
+# These read what the flow has built and never start a stage; make signoff
+# builds first. Each fails when its input is missing.
 CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/6_final.odb
 
 clock-report:
 	$(STAGE_ENV) CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
 		-exit scripts/clock_report.tcl
 
-scan-shift: $(FLOW_BUILD)/6_final.odb
+scan-shift:
 	tests/scan_shift/run.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.txt
 
 # The synchronisers' first stages: off the chains, and their outputs only
 # to their own second stages (the shift-mode hold exception on their SI)
-sync-check: $(FLOW_BUILD)/6_final.odb
+sync-check:
 	python3 scripts/check_sync_first_stage.py $(FLOW_BUILD)/6_final.v

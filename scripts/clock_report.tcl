@@ -5,12 +5,25 @@
 # Run as 'openroad -exit scripts/clock_report.tcl' from the project's root,
 # with CLOCK_REPORT_ODB naming the database. Each mode is timed in a session
 # of its own, at SS. Any miss, or anything that cannot be measured, exits 1.
+# CLOCK_REPORT_DOMAINS (default "link host") names the fast domains judged.
 
 set limits [dict create \
     insertion_ps    [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 350}] \
     skew_ps         [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80}] \
     slvt_pct        [expr {[info exists ::env(SLVT_LIMIT_PCT)] ? $::env(SLVT_LIMIT_PCT) : 25}] \
     utilisation_pct [expr {[info exists ::env(UTILISATION_LIMIT_PCT)] ? $::env(UTILISATION_LIMIT_PCT) : 70}]]
+
+set domains [expr {[info exists ::env(CLOCK_REPORT_DOMAINS)] ? $::env(CLOCK_REPORT_DOMAINS) : "link host"}]
+foreach domain $domains {
+    if {$domain ni {link host}} {
+        puts "FAIL unknown domain $domain in CLOCK_REPORT_DOMAINS"
+        exit 1
+    }
+}
+if {![llength $domains]} {
+    puts "FAIL CLOCK_REPORT_DOMAINS names no domain"
+    exit 1
+}
 
 set failures 0
 
@@ -160,7 +173,7 @@ if {[llength $missing]} {
     incr failures
 }
 
-foreach domain {link host} {
+foreach domain $domains {
     set sorted [lsort -real -index 0 [dict get $arrivals $domain]]
     set controller [dict get $arrivals port_clk_$domain]
     if {![llength $sorted]} {

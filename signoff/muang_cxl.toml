@@ -236,3 +236,58 @@ reason = "FIFO words are read only at slots that the synchronised write pointer 
 scheme = "qualified"
 from   = ["u_config_ring.window_hi", "u_config_ring.window_lo", "u_config_ring.crc_held", "u_config_ring.replay_held"]
 reason = "held data of the ring handshakes, taken only after the synchronised request"
+
+# ----------------------------------------------------------------------------
+# Faults for the own checks
+# ----------------------------------------------------------------------------
+
+# Each own check must fail on one planted fault. The last four damage a
+# database or netlist that the flow has built (the placed database for the
+# floorplan check, the final ones for the others), so they are planted only
+# at a release. The clock report judges clk_host alone here, because clk_link
+# misses its insertion and skew limits on every layout so far, and a fault
+# command must pass on a clean copy.
+
+[[fault]]
+name    = "credit_pool_reset"
+patch   = "tests/cases/faults/credit_pool_reset.patch"
+command = "tests/four_state/run.sh"
+says    = "unknown control output"
+
+[[fault]]
+name    = "three_capture_pulses"
+patch   = "tests/cases/faults/three_capture_pulses.patch"
+command = "tests/clock_controller/run.sh"
+says    = "capture, link pulses: 3, expected 2"
+
+[[fault]]
+name    = "sync_stage_on_chain"
+build   = "python3 tests/faults/sync_stage_on_chain.py build/flow/6_final.v"
+command = "make sync-check"
+says    = "not on D"
+needs   = ["build/flow/6_final.v"]
+release = true
+
+[[fault]]
+name    = "scan_enable_tied_low"
+build   = "python3 tests/faults/scan_enable_tied_low.py build/flow/6_final.v build/flow/scan_chains.txt"
+command = "make scan-shift"
+says    = "SCAN SHIFT ERROR"
+needs   = ["build/flow/6_final.v", "build/flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "host_root_delay"
+build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/host_root_delay.tcl"
+command = "CLOCK_REPORT_DOMAINS=host make clock-report THREADS=1"
+says    = "FAIL func clk_host"
+needs   = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "macro_turned"
+build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/macro_turned.tcl"
+command = "make check-floorplan CHECK_ODB=build/flow/3_place_global.odb"
+says    = "macro pair data0 is oriented R0"
+needs   = ["build/flow/3_place_global.odb", "build/flow/2_1_floorplan.odb"]
+release = true

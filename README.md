@@ -174,7 +174,31 @@ input, as its run record says.
 | Clock controllers: exactly two capture pulses one period apart, in both domains | `tests/clock_controller/run.sh` | pass (run 20: 48 captures) |
 | Four-state reset: no control output unknown after reset, first read answered | `tests/four_state/run.sh` | pass on the RTL of 2e2b97d |
 | Scan shift through every chain of the netlist | `make scan-shift` | pass on run 18's and run 20's final netlist: 16 chains, 214,160 bits |
-| Synchroniser first stages off the chains, outputs only to their own second stage | `make sync-check`; `tests/sync_first_stage/run.sh` (CI) refuses two bad netlists | pass on run 18's final netlist: 45 first stages |
+| Synchroniser first stages off the chains, outputs only to their own second stage | `make sync-check`; `tests/sync_first_stage/run.sh` (CI) refuses three bad netlists | pass on run 18's final netlist: 45 first stages |
 | Insertion delay, skew, SLVT share, utilisation | `make clock-report` | fail on run 18's extracted final database: clk_link insertion 411.4 ps and skew 108.4 ps; clk_host 344.9 and 63.3 ps pass; SLVT 7.3%, utilisation 60.7% |
 | Floorplan and scan targets, chains from scan_in to scan_out | `make check-floorplan` | pass on the placed database (CI) and on run 20's final database |
 | Bump feed points for the drop analysis | `scripts/power_sources.tcl` writes `signoff/power_sources.toml` | generated from the grid of `flow/grid.tcl` (run 13b's grid stage) |
+
+### Planted faults
+
+Sign-off's `faults` check plants one fault for each own check in a copy of
+the project and expects that check to fail on it. The faults are the
+`[[fault]]` entries of `signoff/muang_cxl.toml`, with their patches in
+`tests/cases/faults/` and the scripts that damage a built database or
+netlist in `tests/faults/`. The four that damage a database or netlist
+built by the flow are planted only by `signoff run --release`. The clock report is
+held to clk_host alone for its fault, because clk_link misses its limits on
+every layout so far and a fault's command must pass on a clean copy.
+
+The table gives each fault and what its check printed when the fault was
+planted by hand.
+
+| Fault | Check | What is planted | Caught |
+|---|---|---|---|
+| `credit_pool_reset` | four-state reset | the receive credit count left out of the link reset | yes, on the RTL: `unknown control output` after reset, then `FAIL: no rx_credit within 200 cycles of reset` |
+| `three_capture_pulses` | clock controllers | a capture window one fast cycle too long | yes: `FAIL capture, link pulses: 3, expected 2` and the same for clk_host |
+| `sync_stage_on_chain` | synchroniser first stages | a first stage stitched in front of a chain flop in the final netlist | yes, on a netlist written from run 18's final database: two breaches at `u_config_ring.u_count_ack_sync.meta` |
+| `scan_enable_tied_low` | scan shift | SE of flop 100 of chain 5 tied low in the final netlist | PENDING |
+| `host_root_delay` | clock report | delay cells in place of both clk_host tree roots in the final database | yes, on run 18's final database: `FAIL func clk_host insertion 409.5 ps` against 344.9 ps clean, and the same in capture |
+| `macro_turned` | floorplan and scan | the west macro of data pair 0 turned from MY to R0 in the placed database | yes, on the placed database of a CI run at commit 50654b5: `FAIL macro pair data0 is oriented R0 R0, not MY R0` |
+
