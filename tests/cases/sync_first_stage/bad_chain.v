@@ -1,3 +1,7 @@
+// ============================================================================
+// bad_chain.v  --  first stage on a scan chain, must fail
+// ============================================================================
+
 // Netlist for scripts/check_sync_first_stage.py that must fail: the
 // first stage takes SI from the scan input, so it is on a chain.
 module bad_chain (clk, rst_n, d, scan_enable, si, so);

@@ -1,3 +1,7 @@
+// ============================================================================
+// bad_fanout.v  --  first stage reaching another SI, must fail
+// ============================================================================
+
 // Netlist for scripts/check_sync_first_stage.py that must fail: the
 // first stage's output also reaches another flop's SI.
 module bad_fanout (clk, rst_n, d, scan_enable, si, so);

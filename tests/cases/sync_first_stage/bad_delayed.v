@@ -1,3 +1,7 @@
+// ============================================================================
+// bad_delayed.v  --  delay cells from the scan input, must fail
+// ============================================================================
+
 // Netlist for scripts/check_sync_first_stage.py that must fail: the
 // delay cells in front of the first stage's SI start at the scan input.
 module bad_delayed (clk, rst_n, d, scan_enable, si, so);

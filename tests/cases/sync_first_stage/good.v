@@ -1,3 +1,7 @@
+// ============================================================================
+// good.v  --  first stage off the chains, must pass
+// ============================================================================
+
 // Netlist for scripts/check_sync_first_stage.py that must pass: one cxl_sync bit,
 // its first stage off the chains, its output only to the second stage's D
 // through the synchronous reset gate.

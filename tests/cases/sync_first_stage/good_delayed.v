@@ -1,3 +1,7 @@
+// ============================================================================
+// good_delayed.v  --  first stage behind delay cells, must pass
+// ============================================================================
+
 // Netlist for scripts/check_sync_first_stage.py that must pass: one
 // cxl_sync bit whose first stage takes SI behind two delay cells from D.
 module good_delayed (clk, rst_n, d, scan_enable, si, so);

@@ -115,7 +115,7 @@ The test command, run by `.ci/run` on every landing:
 
 It runs `signoff run signoff/muang_cxl.toml --only lock,design,bench,mutants,coverage`,
 the synchroniser first-stage check on its good and bad test netlists
-(`tests/sync_first_stage/run.sh`), the flow through global placement (which stops on an unconstrained endpoint,
+(`tests/sync_first_stage/run.sh` on `tests/cases/sync_first_stage/`), the flow through global placement (which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database, and the floorplan and
 scan check.
@@ -154,7 +154,8 @@ from the constraints' roots instead of the three root nets.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench and the macro models |
-| `tests/` | the test-mode bench, the clock-controller, four-state and scan-shift simulations |
+| `tests/` | the test-mode bench, the clock-controller, four-state and scan-shift simulations, and the scripts that plant faults (`tests/faults/`) |
+| `tests/cases/` | test inputs written for the project: the synchroniser check's netlists and the fault patches |
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |
