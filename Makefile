@@ -32,12 +32,29 @@ include tests/test_modes/test_modes.mk
 # CI: function checks, flow through global placement, early sign-off
 # ----------------------------------------------------------------------------
 
+# The function checks need no layout, so they run beside synthesis and
+# global placement, with CI_JOBS cores of their own. The early run and the
+# floorplan check both read the placed database and run side by side.
+CI_JOBS       ?= 4
+CI_EARLY_JOBS ?= $(THREADS)
+CI_TARGETS    := ci-function ci-sync-cases ci-early ci-floorplan
+
+.PHONY: $(CI_TARGETS)
+
 ci:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
+	$(MAKE) --no-print-directory --output-sync=target --keep-going -j $(words $(CI_TARGETS)) $(CI_TARGETS)
+
+ci-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function
+
+ci-sync-cases:
 	tests/sync_first_stage/run.sh
-	$(MAKE) ci-place
-	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/3_place_global.odb --out $(BUILD)/signoff/ci-early
-	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/flow/3_place_global.odb
+
+ci-early: ci-place
+	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/3_place_global.odb -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/ci-early
+
+ci-floorplan: ci-place
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/flow/3_place_global.odb
 
 # ----------------------------------------------------------------------------
 # Sign-off: every stage to GDS and views, then the command and own checks
