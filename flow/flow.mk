@@ -39,7 +39,9 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4
 RTL_FILES      ?= $(shell jq -r '.files[]' design.json 2>/dev/null)
 SYNTH_RTL      := $(if $(strip $(RTL_FILES)),$(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's two synthesis goals must run in order, so its make never takes
+# jobs from a parallel make ci
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
 	NUM_CORES=$(THREADS) \
