@@ -113,12 +113,18 @@ The test command, run by `.ci/run` on every landing:
 
     make ci
 
-It runs `signoff run signoff/muang_cxl.toml --only lock,design,bench,mutants,coverage`,
-the synchroniser first-stage check on its good and bad test netlists
-(`tests/sync_first_stage/run.sh` on `tests/cases/sync_first_stage/`), the flow through global placement (which stops on an unconstrained endpoint,
-a constraint that matches nothing, an illegal macro or an unconnected
-supply), `signoff run --early` on the placed database, and the floorplan and
-scan check.
+It runs `signoff run signoff/muang_cxl.toml --only lock,design,bench,mutants,coverage`
+and the synchroniser first-stage check on its good and bad test netlists
+(`tests/sync_first_stage/run.sh` on `tests/cases/sync_first_stage/`) beside
+the flow through global placement, which stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply. Then `signoff run --early` and the floorplan and scan
+check run side by side on the placed database. The parts are make targets
+under one `make -j --keep-going`, so a failing part stops only those that need its result.
+`THREADS` sets the flow's threads, `CI_JOBS` the cores of the function
+checks and `CI_EARLY_JOBS` those of the early run. Synthesis and global
+placement use little more than one core, so `.ci/run` gives the flow four
+threads and the function checks the remaining cores.
 
 | Target | What it does |
 |---|---|
