@@ -198,7 +198,11 @@ held to clk_host alone for its fault, because clk_link misses its limits on
 every layout so far and a fault's command must pass on a clean copy.
 
 The table gives each fault and what its check printed when the fault was
-planted by hand.
+planted by hand. `signoff run --only faults` plants the first two and
+catches both. A release run takes every check, so the other four were also
+put through sign-off's `faults` check in a scratch copy without their
+`release` lines, on run 18's final database and netlist and a placed
+database of commit 50654b5, and all six were caught there.
 
 | Fault | Check | What is planted | Caught |
 |---|---|---|---|
