@@ -211,5 +211,5 @@ database of commit 50654b5, and all six were caught there.
 | `sync_stage_on_chain` | synchroniser first stages | a first stage stitched in front of a chain flop in the final netlist | yes, on a netlist written from run 18's final database: two breaches at `u_config_ring.u_count_ack_sync.meta` |
 | `scan_enable_tied_low` | scan shift | SE of flop 100 of chain 5 tied low in the final netlist | yes, on a netlist written from run 18's final database: `SCAN SHIFT FAIL: 11737 of 214160 bits wrong`, the first errors at `scan_out[5]` |
 | `host_root_delay` | clock report | delay cells in place of both clk_host tree roots in the final database | yes, on run 18's final database: `FAIL func clk_host insertion 409.5 ps` against 344.9 ps clean, and the same in capture |
-| `macro_turned` | floorplan and scan | the west macro of data pair 0 turned from MY to R0 in the placed database | yes, on the placed database of a CI run at commit 50654b5: `FAIL macro pair data0 is oriented R0 R0, not MY R0` |
+| `macro_turned` | floorplan and scan | the west macro of data pair 0 turned from MY to R0 in the placed database | yes, on the placed database that `make ci-place` built at commit 50654b5: `FAIL macro pair data0 is oriented R0 R0, not MY R0` |
 
