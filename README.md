@@ -117,12 +117,18 @@ The test command, run by `.ci/run` on every landing:
 
     make ci
 
-It runs `signoff run signoff/muang_cxl.toml --only lock,design,bench,mutants,coverage`,
-the synchroniser first-stage check on its good and bad test netlists
-(`tests/sync_first_stage/run.sh`), the flow through global placement (which stops on an unconstrained endpoint,
-a constraint that matches nothing, an illegal macro or an unconnected
-supply), `signoff run --early` on the placed database, and the floorplan and
-scan check.
+It runs `signoff run signoff/muang_cxl.toml --only lock,design,bench,mutants,coverage`
+and the synchroniser first-stage check on its good and bad test netlists
+(`tests/sync_first_stage/run.sh` on `tests/cases/sync_first_stage/`) beside
+the flow through global placement, which stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply. Then `signoff run --early` and the floorplan and scan
+check run side by side on the placed database. The parts are make targets
+under one `make -j --keep-going`, so a failing part stops only those that need its result.
+`THREADS` sets the flow's threads, `CI_JOBS` the cores of the function
+checks and `CI_EARLY_JOBS` those of the early run. Synthesis and global
+placement use little more than one core, so `.ci/run` gives the flow four
+threads and the function checks the remaining cores.
 
 | Target | What it does |
 |---|---|
@@ -159,7 +165,8 @@ from the constraints' roots instead of the three root nets.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench and the macro models |
-| `tests/` | the test-mode bench, the clock-controller, four-state and scan-shift simulations |
+| `tests/` | the test-mode bench, the clock-controller, four-state and scan-shift simulations, and the scripts that plant faults (`tests/faults/`) |
+| `tests/cases/` | test inputs written for the project: the synchroniser check's netlists and the fault patches |
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages |
@@ -181,7 +188,35 @@ input, as its run record says.
 | The same on the final netlist, with the routed delays, at the root and at a flop of each domain | `make controller-netlist` | pass on run 18's final netlist at SS and FF with `scan_enable` 3.0 ns before `clk_test` rises; fails with it 2.71 ns or less before at SS (pending row `scan_enable_lead`) |
 | Four-state reset: no control output unknown after reset, first read answered | `tests/four_state/run.sh` | pass on the RTL of 2e2b97d |
 | Scan shift through every chain of the netlist | `make scan-shift` | pass on run 18's and run 20's final netlist: 16 chains, 214,160 bits |
-| Synchroniser first stages off the chains, outputs only to their own second stage | `make sync-check`; `tests/sync_first_stage/run.sh` (CI) refuses two bad netlists | pass on run 18's final netlist: 45 first stages |
+| Synchroniser first stages off the chains, outputs only to their own second stage | `make sync-check`; `tests/sync_first_stage/run.sh` (CI) refuses three bad netlists | pass on run 18's final netlist: 45 first stages |
 | Insertion delay, skew, SLVT share, utilisation | `make clock-report` | fail on run 18's extracted final database: clk_link insertion 411.4 ps and skew 108.4 ps; clk_host 344.9 and 63.3 ps pass; SLVT 7.3%, utilisation 60.7% |
 | Floorplan and scan targets, chains from scan_in to scan_out | `make check-floorplan` | pass on the placed database (CI) and on run 20's final database |
 | Bump feed points for the drop analysis | `scripts/power_sources.tcl` writes `signoff/power_sources.toml` | generated from the grid of `flow/grid.tcl` (run 13b's grid stage) |
+
+### Planted faults
+
+Sign-off's `faults` check plants one fault for each own check in a copy of
+the project and expects that check to fail on it. The faults are the
+`[[fault]]` entries of `signoff/muang_cxl.toml`, with their patches in
+`tests/cases/faults/` and the scripts that damage a built database or
+netlist in `tests/faults/`. The four that damage a database or netlist
+built by the flow are planted only by `signoff run --release`. The clock report is
+held to clk_host alone for its fault, because clk_link misses its limits on
+every layout so far and a fault's command must pass on a clean copy.
+
+The table gives each fault and what its check printed when the fault was
+planted by hand. `signoff run --only faults` plants the first two and
+catches both. A release run takes every check, so the other four were also
+put through sign-off's `faults` check in a scratch copy without their
+`release` lines, on run 18's final database and netlist and a placed
+database of commit 50654b5, and all six were caught there.
+
+| Fault | Check | What is planted | Caught |
+|---|---|---|---|
+| `credit_pool_reset` | four-state reset | the receive credit count left out of the link reset | yes, on the RTL: `unknown control output` after reset, then `FAIL: no rx_credit within 200 cycles of reset` |
+| `three_capture_pulses` | clock controllers | a capture window one fast cycle too long | yes: `FAIL capture, link pulses: 3, expected 2` and the same for clk_host |
+| `sync_stage_on_chain` | synchroniser first stages | a first stage stitched in front of a chain flop in the final netlist | yes, on a netlist written from run 18's final database: two breaches at `u_config_ring.u_count_ack_sync.meta` |
+| `scan_enable_tied_low` | scan shift | SE of flop 100 of chain 5 tied low in the final netlist | yes, on a netlist written from run 18's final database: `SCAN SHIFT FAIL: 11737 of 214160 bits wrong`, the first errors at `scan_out[5]` |
+| `host_root_delay` | clock report | delay cells in place of both clk_host tree roots in the final database | yes, on run 18's final database: `FAIL func clk_host insertion 409.5 ps` against 344.9 ps clean, and the same in capture |
+| `macro_turned` | floorplan and scan | the west macro of data pair 0 turned from MY to R0 in the placed database | yes, on the placed database that `make ci-place` built at commit 50654b5: `FAIL macro pair data0 is oriented R0 R0, not MY R0` |
+
