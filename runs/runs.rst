@@ -29,6 +29,7 @@ sign-off run; its DRC figure is the deck's count beyond the pending rows.
 Run 19's rows are trials of the tree builder's clustering on run 18's
 placement, each read at the clock-tree stage. Run 20 is ``make signoff``
 from a clean checkout; its databases are run 18's, byte for byte.
+Run 21's rows are trials of the tree's structure on run 18's placement, read at the clock-tree stage (hold was not read). Run 23 took the pick's age mask through the flow and stopped at global route: its overflow is that of 15 passes, and the stage's repair did not finish.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
 run, as ``signoff run --record`` wrote them (run 18).
 The hand-off views and the clock controllers' netlist simulation on run
@@ -83,6 +84,13 @@ The hand-off views and the clock controllers' netlist simulation on run
    19E  late pick              clock tree    -0.035     -3.8      +0.005  --        --      35,118      19_tree_clustering
    19G  late pick              clock tree    -0.039     -4.7      +0.003  --        --      35,521      19_tree_clustering
    20   late pick              sign-off      -0.063     -4.1      -0.037  0         0       35,592      20_clean_checkout
+   21   late pick, trial t5    clock tree    -0.114     -28.1     --      --        --      35,287      21_tree_structure
+   21   late pick, trial t7    clock tree    -0.069     -15.9     --      --        --      35,231      21_tree_structure
+   21   late pick, trial t9    clock tree    -0.069     -15.7     --      --        --      35,234      21_tree_structure
+   21   late pick, trial t10   clock tree    -0.111     -24.8     --      --        --      35,348      21_tree_structure
+   23   pick age mask          placement     -0.027     -0.10     --      --        --      33,896      23_pick_mask
+   23   pick age mask          clock tree    -0.037     -4.5      +0.003  --        --      35,547      23_pick_mask
+   23   pick age mask          global route  --         --        --      71        --      --          23_pick_mask
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs
