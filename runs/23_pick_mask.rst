@@ -146,6 +146,11 @@ Findings
   converge where run 20's did after 11 passes. The hold cells are no more
   numerous than in run 18; the overflow sits at the completion store's pin
   edge, where run 16 also found it.
+- In the window x = 170 to 186 um, y = 45 to 75 um at the store's pin
+  edge, run 23's placement holds 114.9 um2 of cells (697 cells, 111 of
+  them from ``u_flit_rx`` and 35 from ``u_host_port``), against 73.4 um2 in
+  run 18's (723 cells, none from ``u_flit_rx`` among the most numerous), so
+  the placer moved receive logic into the store's pin channel.
 - Global-route repair must start without overflow: with overflow left,
   every repeater costs an incremental congestion pass.
 
