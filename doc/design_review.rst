@@ -71,6 +71,17 @@ findings are listed below.
                     across a link reset.                                        ``rx_credit`` pulses after reset.
    =====  ========  ==========================================================  ==========================================================  ==========================================
 
+Open findings
+=============
+
+DR-9 is open. ``make clock-report`` on run 18's extracted final database
+gives 344.9 ps of insertion on clk_host, within the limit, but 411.4 ps of
+insertion and 108.4 ps of skew on clk_link against 350 and 80 ps, and
+no tree structure tried in runs 19 and 21 meets the limits at the
+clock-tree stage. The finding stays open until ``make clock-report`` passes
+on an extracted final database. Its budget is now split by tree part in
+the specification's clock insertion delay section.
+
 Model findings
 ==============
 

@@ -11,97 +11,81 @@ crosses the block from west to east in exactly two cycles, and a byte-wide
 register ring on its own clock configures it. The block holds 13 fakeram
 macros and about 86,000 synthesised cells.
 
-![Placed layout of runs 16 and 17, drawn by flow/layout_image.py](runs/layout.png)
+<img src="runs/18_routed.png" alt="Routed layout of run 18, drawn by flow/layout_image.py" width="420">
+
+*Routed layout of run 18, the last layout taken to GDS and signed off in
+whole (flow of commit 0b9696f).*
+
+## Targets and results
+
+The block is **not signed off**. The last whole `signoff run` is run 18's
+(signoff 1.6d, RTL of 2e2b97d, flow of 0b9696f, configuration of ffee50e;
+verdict SIGNOFF FAIL), and run 20 rebuilt the same layout with `make
+signoff` from a clean checkout and got the same figures. Later runs changed
+the RTL and the flow and have not yet reached sign-off (run 23 stopped at
+global route). Figures that rest on the fakeram views are estimates,
+because those views have typical timing only.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Read-hit stream | at least 1000 flits per 1000 cycles | 1000 | bench, workload | 50654b5 |
+| Read-hit latency | at most 13 link cycles | 13 (slot 3; slot 0 takes 10) | bench, workload | 50654b5 |
+| Bench runs | all pass | 18 of 18 sign-off bench items; test-mode bench 2 of 2 (run 17) | sign-off `--only` on the RTL | 50654b5 |
+| Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | sign-off `--only` on the RTL | 50654b5 |
+| Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off `--only` on the RTL | 50654b5 |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.063 ns, 217 endpoints on the tracker's pick; outputs -0.0007 ns (sign-off). Run 23, clock-tree stage: pick path -0.037 ns against run 18's -0.048 ns there | 18; 23 | 0b9696f; 50654b5 |
+| Trial placement | WNS no worse than -0.050 ns | -0.004 ns (run 08); run 18 -0.017 ns, run 23 -0.027 ns | 08, 18, 23 | 0b9696f, 50654b5 |
+| Hold | slack at least 0 | -0.037 ns at FF, 602 endpoints; -0.033 ns at TT, -0.026 ns at SS | 18 | 0b9696f |
+| Setup and hold in shift and capture | met | capture as func; shift hold -0.037 ns at FF inside the transmit entries' chains, removal -0.010 ns at FF | 18 | 0b9696f |
+| Clock insertion delay | at most 350 ps | extracted final database: 411.4 ps clk_link, 344.9 ps clk_host. Clock-tree stage: run 18 396.7 and 338.5 ps, run 23 378.5 and 362.6 ps | 18; 23 | 0b9696f; 50654b5 |
+| Skew per fast domain | at most 80 ps | extracted final database: 108.4 ps clk_link, 63.3 ps clk_host. Clock-tree stage: run 23 79.5 and 78.6 ps | 18; 23 | 0b9696f; 50654b5 |
+| Clock slew | at most 60 ps | 78.7 ps at TT on 14 u_trace_pipe first-stage flops | 18 | 0b9696f |
+| Data slew | at most 0.32 ns | 62 pins over at SS, 20 at TT, 47 at FF (long M6 and M7 nets) | 18 | 0b9696f |
+| SLVT share | at most 25% of cells | 7.3% of 107,458 cells | 18 | 0b9696f |
+| Static IR drop | at most 3% per rail | passed sign-off's ir items | 18 | 0b9696f |
+| Power | reported | 119.7 mW | 18 | 0b9696f |
+| Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count), 107,458 in the final database; run 23: 86,293 synthesised | 18; 23 | 0b9696f; 50654b5 |
+| Outline | 4:3, 53% at the floorplan; die 59,280 to 59,300 um2 | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | 08 | fixed at RTL freeze |
+| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23: 71 overflow after 15 global passes, not routed | 18; 23 | 0b9696f; 50654b5 |
+
+Closed: lock, size, placement, structure, design, grid, bench, equiv,
+coverage, crossings, lvs, power, parasitics, corners, macros, rtl, gatesim,
+ir, routing, drc, mutants, sdc, exceptions and goals passed in run 18's
+sign-off run. Open, each under its row in `signoff/pending`: `slack`,
+`electrical`, `clocks`, clk_link insertion and skew (own clock report),
+shift hold at the synchronisers' first stages (fix in the flow since
+58ef95b, not yet through a routed run) and `scan_enable`'s lead before
+`clk_test` at the clock controllers.
 
 ## Status
-
-The block is **not signed off**. The last whole `signoff run`s are run
-18's (signoff 1.6d, flow of commit 0b9696f with the configuration of
-ffee50e, RTL of 2e2b97d; verdict SIGNOFF FAIL) and run 20's, the same
-layout rebuilt by `make signoff` from a clean checkout of ffee50e, with
-the same figures. Both take the layout to GDS without the eco stage
-(`ECO=0`). The records are `runs/18_balanced_gates.rst` and
-`runs/20_clean_checkout.rst`, and every miss stands in `signoff/pending`.
-
-- Passed (24 checks): lock, size, placement, structure, design, grid,
-  bench (18 of 18), equiv, coverage (99.8% of lines, 99.4% of branches),
-  crossings, lvs, power (119.7 mW), parasitics, corners, macros, rtl,
-  gatesim, ir, routing, drc, mutants (96.7% and 95.0%), sdc, exceptions,
-  goals.
-- Open, each under its pending row: `slack` (setup -0.063 ns at SS, 217
-  endpoints on the tracker's pick; outputs -0.0007 ns; hold -0.037 ns at
-  FF, 602 endpoints between transmit entries; removal -0.010 ns in
-  shift), `electrical` (62 slew pins at SS), `clocks` (clock slew 78.7 ps
-  at TT against 60 on 14 u_trace_pipe flops; port skew now passes).
-- Failed: `constrained`, only because its pending row from run 17 was
-  still listed: nothing fails under it, so the row is removed.
-- Own checks on run 18's final database: `make clock-report` misses
-  clk_link insertion (411.4 ps) and skew (108.4 ps), clk_host passes
-  (344.9 and 63.3 ps); the scan-shift simulation (16 chains, 214,160
-  bits), `make sync-check` and the floorplan and scan check pass.
-  `make controller-netlist` gives two pulses one period apart in every
-  capture with `scan_enable` 3.0 ns before `clk_test` rises, but not with
-  it less than 2.72 ns before, which the specification allows (pending row
-  `scan_enable_lead`, `runs/18_handoff_views.rst`).
-
-Run 20 (`runs/20_clean_checkout.rst`) is one `make signoff THREADS=14
-ECO=0` from a clean checkout of commit ffee50e, with an empty build:
-synthesis to GDS and views in 3 h 46 min, then the whole sign-off run and
-the own checks. It rebuilt run 18's databases bit for bit (the GDS
-differs only in its dates), and its sign-off gave run 18's figures and
-items in every mode and corner; its two failures beyond run 18's,
-`constrained` and `record`, came from that checkout's stale pending row
-and `runs/signoff.csv`, both brought up to date in commit aa8494d.
-
-Changed since run 18 and not yet through the flow: the shift-mode
-constraints no longer take hold off the synchronisers' first-stage SI
-pins, whose misses that exception hid (23 pins, worst -0.173 ns, timed on
-run 18's final database), and the global-route stage puts delay cells on
-those SI legs where shift hold is short (`delay_sync_first_stages`; on
-run 18's clock-tree database 66 cells, shift hold +30.8 ps and
-functional setup +29.3 ps at those pins on placement parasitics).
-
-Run 19 (`runs/19_tree_clustering.rst`) read where run 18's clk_link
-latency goes and tried the tree builder's clustering settings at the
-clock-tree stage; none met the insertion limit, and the flow is
-unchanged. The eco stage's repair took run 18's routed database to
--0.024 ns of setup and +0.005 ns of hold on extracted parasitics (2,183
-cells changed; run 17's: -0.0003 ns), but its routing of the changed nets
-has not yet finished a run (run 18's stopped on DRT-1231).
 
 **RTL freeze.** The RTL is frozen at commit 216be0a. A later change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
 named in its commit message. Since freeze: c06b9fe packs two tracker
-tables (sign-off's `rtl` check, run 13a) and 2e2b97d chooses the pick late
-(run 14's timing report). The outline at freeze is a core of
-278.64 x 208.98 um (0.531 at the floorplan) in a die of 280.80 x 211.14 um,
-59,288 um2.
+tables (sign-off's `rtl` check, run 13a), 2e2b97d chooses the pick late
+(run 14's timing report) and 50654b5 keeps the pick's age mask as a
+register (run 18's sign-off report, setup from `u_tracker.release_q`).
 
-The table gives the specification's targets against the latest measured
-figures, with the run that made each one. Run 18's figures come from its
-whole sign-off run (signoff 1.6d, flow of commit 0b9696f, configuration of
-ffee50e, RTL 2e2b97d) unless the row says otherwise. Figures that rest on the fakeram views are estimates,
-because those views have typical timing only.
+The runs since the last whole sign-off run, each with its record in
+`runs/`:
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Read-hit stream | at least 1000 flits per 1000 cycles | 1000 | bench, workload |
-| Read-hit latency | at most 13 link cycles | 13 (slot 3; slot 0 takes 10) | bench, workload |
-| Bench runs | all pass | 18 of 18 sign-off bench items (run 18); test-mode bench 2 of 2 (run 17) | runs 17, 18 |
-| Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | run 18 |
-| Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | run 18 |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.063 ns, 217 endpoints, outputs -0.0007 ns (run 18); run 17: -0.092 ns, 243 endpoints; no repair on routed parasitics in either | runs 17, 18 |
-| Trial placement | WNS no worse than -0.050 ns | -0.004 ns, TNS -0.048 ns; run 16/17's placement -0.017 ns, run 18's -0.017 ns (TNS -0.062 ns) | runs 08, 16, 18 |
-| Hold | slack at least 0 | -0.037 ns at FF, 602 endpoints, -0.033 ns at TT, -0.026 ns at SS (run 18); run 17: -0.034 ns at FF, 486 endpoints | runs 17, 18 |
-| Setup and hold in shift and capture | met | capture as func; shift hold -0.037 ns at FF inside the transmit entries' chains (no scan_in path misses), removal -0.010 ns at FF (run 18); run 17: -0.077 ns from scan_in[9], -0.047 ns | runs 17, 18 |
-| Clock insertion delay | at most 350 ps | 411.4 ps clk_link, 344.9 ps clk_host on the extracted final database (`make clock-report`); 396.7 and 338.5 ps at the clock-tree stage | run 18 |
-| Skew per fast domain | at most 80 ps | 108.4 ps clk_link, 63.3 ps clk_host on the extracted final database (run 18; run 17: 117.4 and 112.3); 78.9 and 46.6 ps at run 18's clock-tree stage | run 18 |
-| SLVT share | at most 25% of cells | 7.3% of 107,458 cells (final database) | run 18 |
-| Static IR drop | at most 3% per rail | passed sign-off's ir items | run 18 |
-| Power | reported | 119.7 mW (run 17: 116.9 mW) | run 18 |
-| Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count); 107,458 in the final database (run 18's clock report), taps included | runs 17, 18 |
-| Outline | 4:3, 53% at the floorplan | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | run 08 |
-| Routing | M1 to M7, no overflow, DRC clean | no overflow after ten global-route passes, detailed routing with no violation after seven passes, no antenna violation; sign-off's routing, drc and lvs checks pass | run 18 |
+| Run | What it did | Result |
+|---|---|---|
+| 19 | clustering settings of the tree builder, at the clock-tree stage | none meets the insertion limit |
+| 20 | `make signoff THREADS=14 ECO=0` from a clean checkout of ffee50e | run 18's databases bit for bit, and its sign-off figures |
+| 21 | three changes of the clk_link tree's structure, at the clock-tree stage | none meets the limits; clk_host gets worse in each |
+| 22 | the eco stage on run 18's routed database (commit 86fe246) | repair as before; routing again stopped on DRT-1231 at the same pin of an unchanged flop, the stage took the wires off around it and routed again (see its record) |
+| 23 | the pick's age mask and the other changes since run 18 through the flow | pick path -48.3 to -36.6 ps at the clock-tree stage; global route did not converge (71 overflow at the completion store's pin edge), and the run stopped before detailed routing |
+
+The hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF for
+each mode, netlist, SPEF and an integration SDC per mode) are built and
+committed under `views/` from run 18's final database, with their notes in
+`runs/18_handoff_views.rst` and `doc/integration.rst`. They will be built
+again from the release run.
+
+## Releases
+
+No release yet: release 1.0 waits for a closing run that signs off.
 
 ## Tools
 
