@@ -6,7 +6,14 @@
 # Global routing gives them guides incrementally, and detailed routing
 # routes them beside the wires of every other net.
 
-read_db $::env(FLOW_BUILD)/5_3_eco_repaired.odb
+# ECO_ROUTE_ATTEMPT numbers the sessions that a pin without access point
+# starts (below); the first reads the eco stage's database.
+set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+if {$attempt == 1} {
+    read_db $::env(FLOW_BUILD)/5_3_eco_repaired.odb
+} else {
+    read_db $::env(FLOW_BUILD)/5_4_eco_retry$attempt.odb
+}
 source flow/setup.tcl
 source flow/repair.tcl
 source flow/extract.tcl
@@ -20,23 +27,20 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # The trunk's rules are off for global routing, as in the global-route stage
-proc route_guides {} {
-    set trunk_rules {}
-    foreach net [[ord::get_db_block] getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL"} {
-            lappend trunk_rules $net $rule
-            $net setNonDefaultRule NULL
-        }
-    }
-    global_route -start_incremental
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $::env(FLOW_BUILD)/5_4_eco_congestion.rpt
-    foreach {net rule} $trunk_rules {
-        $net setNonDefaultRule $rule
+set trunk_rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend trunk_rules $net $rule
+        $net setNonDefaultRule NULL
     }
 }
-route_guides
+global_route -start_incremental
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(FLOW_BUILD)/5_4_eco_congestion.rpt
+foreach {net rule} $trunk_rules {
+    $net setNonDefaultRule $rule
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -44,8 +48,10 @@ route_guides
 
 # A pin that the router finds without an access point (DRT-1231) stops
 # detailed routing. The wires of every net on that cell and on the cells
-# beside it in its row are taken off, those nets get new guides, and routing
-# starts again, at most four times.
+# beside it in its row are taken off, and routing starts again from global
+# routing in a new session, at most four times. In run 22 a second attempt
+# in the same session kept the first one's unfinished routes, and its
+# violations grew from 3,136 to 36,294 over the first pass.
 proc row_neighbours {inst} {
     set block [ord::get_db_block]
     set box [$inst getBBox]
@@ -64,17 +70,12 @@ proc row_neighbours {inst} {
 
 set block [ord::get_db_block]
 set last_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-set attempt 1
-while {1} {
-    set transcript $::env(FLOW_BUILD)/5_4_eco_route_attempt$attempt.txt
-    set route [list detailed_route \
-        -output_drc      $::env(FLOW_BUILD)/5_4_eco_drc.rpt \
-        -droute_end_iter $last_iteration \
-        -verbose         1]
-    set failed [catch {tee -file $transcript $route} message]
-    if {!$failed} {
-        break
-    }
+set transcript $::env(FLOW_BUILD)/5_4_eco_route_attempt$attempt.txt
+set route [list detailed_route \
+    -output_drc      $::env(FLOW_BUILD)/5_4_eco_drc.rpt \
+    -droute_end_iter $last_iteration \
+    -verbose         1]
+if {[catch {tee -file $transcript $route} message]} {
     set channel [open $transcript]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
@@ -102,8 +103,12 @@ while {1} {
         }
         puts "eco: $pin has no access point; wires of $cleared nets around [$inst getName] taken off"
     }
-    route_guides
-    incr attempt
+    set next [expr {$attempt + 1}]
+    write_db $::env(FLOW_BUILD)/5_4_eco_retry$next.odb
+    puts "eco: detailed routing again in a new session, attempt $next"
+    exec env ECO_ROUTE_ATTEMPT=$next openroad -no_init -no_splash -threads $::env(THREADS) \
+        -exit flow/eco_route.tcl >@ stdout 2>@ stderr
+    exit 0
 }
 puts "eco: detailed routing done on attempt $attempt"
 check_antennas -report_file $::env(FLOW_BUILD)/5_4_eco_antenna.rpt
