@@ -154,6 +154,20 @@ Findings
 - Global-route repair must start without overflow: with overflow left,
   every repeater costs an incremental congestion pass.
 
+Placement trial at the store's corners
+======================================
+
+A trial of ``flow/macros.tcl`` (not merged) added soft blockages from the
+completion store's top corners up to the data field, to keep the corridor
+at the store's pin edge light. At 8 um either side of each corner, global
+placement stopped on GPL-0301: the placer counts every blockage against
+each trace fence as well, and trace_stage1 came to 109.7%. At 4 um either
+side it ran, but its routability passes found the same weighted congestion
+as run 23 (1.14 to 1.15 after 24 passes, against 1.14 after 21 in run 23
+and 1.19 after 9 in run 20), and it was stopped at iteration 5,490 for
+time, before the routability loop ended and before global routing. The
+trial does not show whether the corners' blockages remove the overflow.
+
 Not run: detailed routing, the eco stage, final database, views and
 sign-off of this netlist, so none of the figures above is a sign-off
 figure, and run 18 remains the last whole sign-off run.

@@ -112,7 +112,11 @@ under one `make -j --keep-going`, so a failing part stops only those that need i
 `THREADS` sets the flow's threads, `CI_JOBS` the cores of the function
 checks and `CI_EARLY_JOBS` those of the early run. Synthesis and global
 placement use little more than one core, so `.ci/run` gives the flow four
-threads and the function checks the remaining cores.
+threads and the function checks the remaining cores. On a fresh clone of
+commit b575ebe with an empty `HOME`, `.ci/run` passed in 42 minutes on this
+machine's 15 cores, beside flow runs; global placement alone takes about
+26 minutes of it since the tracker change of 50654b5, so CI stays above
+the 20 minutes aimed at.
 
 | Target | What it does |
 |---|---|
