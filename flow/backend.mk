@@ -59,8 +59,17 @@ $(FLOW_BUILD)/5_3_eco_repaired.odb: $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/5_route
 
 $(FLOW_BUILD)/eco_route.hash: $(FLOW_BUILD)/5_3_eco_repaired.odb FORCE
 	$(call stamp,$(FLOW_BUILD)/5_3_eco_repaired.odb flow/eco_route.tcl flow/repair.tcl flow/extract.tcl $(FLOW_COMMON),$(FLOW_SDC) $(DROUTE_END_ITER))
+# Status 3 asks for another attempt in a new session (flow/eco_route.tcl)
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco_route.hash $(FLOW_BUILD)/5_3_eco_repaired.odb
-	$(call stage,flow/eco_route.tcl,5_4_eco_route)
+	@rm -f $(FLOW_BUILD)/5_4_eco_route.log
+	@for attempt in 1 2 3 4 5; do \
+		$(STAGE_ENV) ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
+			-exit flow/eco_route.tcl >> $(FLOW_BUILD)/5_4_eco_route.log 2>&1; \
+		status=$$?; \
+		[ $$status -eq 3 ] || break; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -40 $(FLOW_BUILD)/5_4_eco_route.log; exit 1; fi
+	@tail -4 $(FLOW_BUILD)/5_4_eco_route.log
 
 eco: $(FLOW_BUILD)/5_eco.odb
 

@@ -48,10 +48,12 @@ foreach {net rule} $trunk_rules {
 
 # A pin that the router finds without an access point (DRT-1231) stops
 # detailed routing. The wires of every net on that cell and on the cells
-# beside it in its row are taken off, and routing starts again from global
-# routing in a new session, at most four times. In run 22 a second attempt
+# beside it in its row are taken off, and the session ends with status 3,
+# so that the stage starts routing again from global routing in a new
+# session (flow/backend.mk), at most four times. In run 22 a second attempt
 # in the same session kept the first one's unfinished routes, and its
-# violations grew from 3,136 to 36,294 over the first pass.
+# violations grew from 3,136 to 36,294 over the first pass; a session
+# started from inside the first one kept both in memory (46 GB).
 proc row_neighbours {inst} {
     set block [ord::get_db_block]
     set box [$inst getBBox]
@@ -106,9 +108,7 @@ if {[catch {tee -file $transcript $route} message]} {
     set next [expr {$attempt + 1}]
     write_db $::env(FLOW_BUILD)/5_4_eco_retry$next.odb
     puts "eco: detailed routing again in a new session, attempt $next"
-    exec env ECO_ROUTE_ATTEMPT=$next openroad -no_init -no_splash -threads $::env(THREADS) \
-        -exit flow/eco_route.tcl >@ stdout 2>@ stderr
-    exit 0
+    exit 3
 }
 puts "eco: detailed routing done on attempt $attempt"
 check_antennas -report_file $::env(FLOW_BUILD)/5_4_eco_antenna.rpt
