@@ -29,7 +29,7 @@ sign-off run; its DRC figure is the deck's count beyond the pending rows.
 Run 19's rows are trials of the tree builder's clustering on run 18's
 placement, each read at the clock-tree stage. Run 20 is ``make signoff``
 from a clean checkout; its databases are run 18's, byte for byte.
-Run 21's rows are trials of the tree's structure on run 18's placement, read at the clock-tree stage (hold was not read). Run 23 took the pick's age mask through the flow and stopped at global route: its overflow is that of 15 passes, and the stage's repair did not finish.
+Run 21's rows are trials of the tree's structure on run 18's placement, read at the clock-tree stage (hold was not read). Run 22, the eco stage on run 18's routed database, has no row: its routing did not finish. Run 23 took the pick's age mask through the flow and stopped at global route: its overflow is that of 15 passes, and the stage's repair did not finish.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
 run, as ``signoff run --record`` wrote them (run 18).
 The hand-off views and the clock controllers' netlist simulation on run

@@ -1,0 +1,99 @@
+=================================================
+Run 22: the eco stage on run 18's routed database
+=================================================
+
+.. sectnum::
+
+Purpose
+=======
+
+The eco stage repairs slew, setup and hold on parasitics extracted from
+the routed wires, and routes the changed nets again. On run 18's routed
+database its routing had stopped 22 minutes in on DRT-1231, a pin without
+an access point. This run took the stage again on that database
+(``5_route.odb``, flow of 0b9696f) in a scratch folder, with the changes of
+commits 86fe246 (padding for new and resized cells, a new attempt after
+DRT-1231), c2b4873 and 53efe89 (each new attempt in a session of its own),
+at five and then six threads beside run 23 and other work on the machine.
+``DROUTE_END_ITER=20`` as in run 18.
+
+Repair
+======
+
+``flow/eco.tcl`` repaired as on run 18's database before (the stage's own
+reports, extracted parasitics, SS and FF loaded):
+
+.. code-block:: text
+
+   before repair   setup -62.71 ps, TNS -4.12 ns; hold -37.91 ps, TNS -5.13 ns
+                   62 slew and 0 capacitance violations
+   slew            29 nets repaired with 27 buffers
+   setup           218 failing endpoints; 52 buffers inserted, 5 removed,
+                   271 cells resized, 6 cloned; -24.38 ps left on 40 endpoints
+   hold            2,511 failing endpoints, repaired to +5.0 ps (+0.5% area)
+   legalisation    2,183 new or resized cells, each with a free site on
+                   either side, unchanged cells locked; largest move 18.4 um
+   to route        2,626 nets without wires
+
+The setup that is left is on the host port's AXI W output register
+(``u_host_port.u_w_out.out_data``) and the tracker's pick.
+
+Routing
+=======
+
+Detailed routing stopped again on DRT-1231 at the same pin, 22 to 26
+minutes into its first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_flit_rx.u_crc.g_bit\[10\].g_group\[5\].sum$_DFFE_PP_/SE
+                    does not have access point
+
+That flop, its master, its place and both its neighbours are the same as
+in the routed database, and its SE net still had its wires, so neither the
+repair nor the new cells' padding touched it. The padding therefore did
+not remove the cause, which lies in the router's pin access on a routed
+database; the stage's answer is to take off the wires of every net on the
+cell and on its row neighbours (five nets here) and route again.
+
+A second attempt in the same session started from the first attempt's
+unfinished state: its first pass began at the 3,136 violations where the
+first had stopped and ended with 36,294. Since commit 53efe89 each new
+attempt reads a database written after the wires were taken off, in a
+session of its own.
+
+The second attempt, in a session of its own, passed the point where the
+first had stopped with the same counts (1,858 violations at 30% of its
+first pass against 1,849; 3,147 at 70% against 3,136), and stopped on
+DRT-1231 at another unchanged scan flop's SE pin, 85% through its first
+pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_flit_tx.g_entry\[0\].entry\[131\]$_DFF_P_/SE
+                    does not have access point
+   eco: ... wires of 10 nets around u_flit_tx.g_entry\[0\].entry\[131\]$_DFF_P_ taken off
+   eco: detailed routing again in a new session, attempt 3
+
+That attempt was started from inside the second session, which still held
+its 23 GB; the machine's 47 GB would not hold both at the router's peak,
+so the run was stopped there. Since commit 3535250 the session ends with
+status 3 and the stage's recipe starts the next attempt.
+
+Findings
+========
+
+- Both failing pins are SE pins of flops that the repair did not touch,
+  so DRT-1231 comes from the router's pin access on a routed database and
+  not from the new cells. Padding the new cells did not prevent it.
+- Taking off the wires around the failing pin lets the next attempt pass
+  that pin, but each attempt finds at most one such pin and costs 25 to 35
+  minutes at six threads. The stage needs the pins without access found
+  before routing, or routing of every net from its guides (the closing
+  notes of the sign-off tool give about 20 minutes for that on a smaller
+  block).
+- A retry in the same session inherits the aborted attempt's state.
+
+The stage has still not finished a run, so no routed figure after repair
+exists. Not run: final database, views and sign-off on the repaired
+database.

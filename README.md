@@ -74,7 +74,7 @@ The runs since the last whole sign-off run, each with its record in
 | 19 | clustering settings of the tree builder, at the clock-tree stage | none meets the insertion limit |
 | 20 | `make signoff THREADS=14 ECO=0` from a clean checkout of ffee50e | run 18's databases bit for bit, and its sign-off figures |
 | 21 | three changes of the clk_link tree's structure, at the clock-tree stage | none meets the limits; clk_host gets worse in each |
-| 22 | the eco stage on run 18's routed database (commit 86fe246) | repair as before; routing again stopped on DRT-1231 at the same pin of an unchanged flop, the stage took the wires off around it and routed again (see its record) |
+| 22 | the eco stage on run 18's routed database (commits 86fe246 to 53efe89) | repair as before (setup -24.4 ps, hold +5.0 ps, 2,183 cells); routing again stopped on DRT-1231 at the same pin of an unchanged flop; with the wires around it taken off, a new session's attempt passed that point and stopped on DRT-1231 at another SE pin; stopped there, unfinished |
 | 23 | the pick's age mask and the other changes since run 18 through the flow | pick path -48.3 to -36.6 ps at the clock-tree stage; global route did not converge (71 overflow at the completion store's pin edge), and the run stopped before detailed routing |
 
 The hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF for
@@ -139,11 +139,13 @@ at a layout, `ROUTE_ALLOW_OVERFLOW=1` lets detailed routing go on after
 global-route parasitics and `DROUTE_END_ITER` brings the last detailed
 routing pass forward. Such a run is not a sign-off run. After detailed
 routing, `make eco` repairs slew, setup and hold on parasitics extracted
-from the wires and routes the changed nets again (its routing step has
+from the wires and routes the changed nets again. Its routing step has
 not yet finished a run: it crashed in run 13a, in run 17 the machine's
 memory limit ended it beside a sign-off run, and on run 18's database it
-stopped on a pin without an access point, DRT-1231); `ECO=0` takes the routed database to the final stage
-without it. The final stage draws the power grid again from
+stops on a pin without an access point (DRT-1231, runs 18 and 22). After
+DRT-1231 the stage takes the wires off around that pin and starts routing
+again in a new session, up to five attempts. `ECO=0` takes the routed
+database to the final stage without it. The final stage draws the power grid again from
 `flow/grid.tcl` and adds fill. `CTS_ROOT_NETS=0` builds the clock trees
 from the constraints' roots instead of the three root nets.
 
