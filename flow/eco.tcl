@@ -4,8 +4,8 @@
 
 # The routed database is timed on parasitics extracted from its wires. Slew,
 # capacitance, setup and hold are repaired there; only new and resized cells
-# are legalised, and only the nets whose pins changed or moved are routed
-# again by eco_route.tcl.
+# are legalised, and only the nets whose pins changed or moved, and the
+# other nets of the cells on them, are routed again by eco_route.tcl.
 
 read_db $::env(FLOW_BUILD)/5_route.odb
 source flow/setup.tcl
@@ -56,6 +56,67 @@ proc eco_pins {} {
 
 set cells_before [eco_cells]
 set pins_before  [eco_pins]
+
+# ----------------------------------------------------------------------------
+# The clock controllers' scan_enable, from the port buffer
+# ----------------------------------------------------------------------------
+
+# Repair builds scan_enable's buffer tree for the scan flops' SE pins, and
+# the clock controllers' functional load on it (the AND of test_mode and
+# scan_enable ahead of their clk_test select latches and scan_enable
+# synchronisers) ended at depth 23 of 31 in run 23's tree, 2.70 ns after
+# the port at SS in run 18's layout, later than clk_test reaches the
+# latches. Every load on the tree that is not an SE pin is moved to the
+# port buffer's output, when the path to it has no inverter; repair below
+# buffers that net again if its slew or load needs it.
+proc feed_from_port_buffer {port} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port] getNet]
+    set root NULL
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal]} {
+                    set root [$out getNet]
+                }
+            }
+        }
+    }
+    if {$root eq "NULL"} {
+        error "eco: no buffer on port $port"
+    }
+    set queue [list [list $root 0 0]]
+    set moved 0
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net depth inverted
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [list [$out getNet] [expr {$depth + 1}] \
+                            [expr {$inverted ^ [string match INV* $master]}]]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] ne "SE" && $depth > 0 && !$inverted} {
+                puts "eco: [$inst getName]/[[$iterm getMTerm] getName] ($master) moved from depth $depth of the $port tree to [$root getName]"
+                $iterm disconnect
+                $iterm connect $root
+                incr moved
+            }
+        }
+    }
+    return $moved
+}
+set fed [feed_from_port_buffer scan_enable]
+if {$fed == 0} {
+    puts "eco: no load other than SE pins below the scan_enable port buffer"
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -147,5 +208,33 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [dict size $touched_cells] cells new, resized or moved; $rerouted routed nets to route again"
+
+# In run 22 the router twice found the SE pin of an unchanged scan flop
+# without an access point (DRT-1231) and stopped; with the wires of that
+# flop's nets and its row neighbours' taken off, the next attempt passed
+# it. The reading taken here, not proven, is that a cell that keeps its
+# place but has a pin on a net routed again can find that pin's way in
+# closed by its own other wires. So every net of a cell that has a pin on
+# a net routed again is routed again too; eco_route.tcl still starts a new
+# attempt if the router stops on such a pin.
+set unrouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+        lappend unrouted $net
+    }
+}
+set widened 0
+foreach net $unrouted {
+    foreach iterm [$net getITerms] {
+        foreach other [[$iterm getInst] getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && ![$other_net isSpecial] && [$other_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$other_net getWire]
+                incr widened
+            }
+        }
+    }
+}
+puts "eco: $widened more nets to route again, on the cells of those nets"
 
 write_db $::env(FLOW_BUILD)/5_3_eco_repaired.odb
