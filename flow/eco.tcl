@@ -58,6 +58,21 @@ set cells_before [eco_cells]
 set pins_before  [eco_pins]
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance first, since routed wires are longer than placement
+# estimated them; then setup, then hold with the kit's hold buffers, as in
+# the clock-tree stage. Hold repair keeps the setup slack it finds.
+repair_design_all -max_utilization 75
+repair_timing -setup -repair_tns 100 -max_utilization 75 -verbose
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -max_utilization 75 -verbose} message]} {
+    puts "eco: hold repair stopped: $message"
+}
+
+# ----------------------------------------------------------------------------
 # The clock controllers' scan_enable, from the port buffer
 # ----------------------------------------------------------------------------
 
@@ -67,8 +82,11 @@ set pins_before  [eco_pins]
 # synchronisers) ended at depth 23 of 31 in run 23's tree, 2.70 ns after
 # the port at SS in run 18's layout, later than clk_test reaches the
 # latches. Every load on the tree that is not an SE pin is moved to the
-# port buffer's output, when the path to it has no inverter; repair below
-# buffers that net again if its slew or load needs it.
+# port buffer's output, when the path to it has no inverter. This runs
+# after repair: with the connection changed ahead of it, repair stopped on
+# EST-0104 (inconsistent parasitics state), since the two nets keep their
+# extracted parasitics. The port buffer is a BUFx12; the slew on its net
+# is in the routed report at the end of eco_route.tcl.
 proc feed_from_port_buffer {port} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm $port] getNet]
@@ -116,21 +134,6 @@ proc feed_from_port_buffer {port} {
 set fed [feed_from_port_buffer scan_enable]
 if {$fed == 0} {
     puts "eco: no load other than SE pins below the scan_enable port buffer"
-}
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# Slew and capacitance first, since routed wires are longer than placement
-# estimated them; then setup, then hold with the kit's hold buffers, as in
-# the clock-tree stage. Hold repair keeps the setup slack it finds.
-repair_design_all -max_utilization 75
-repair_timing -setup -repair_tns 100 -max_utilization 75 -verbose
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -max_utilization 75 -verbose} message]} {
-    puts "eco: hold repair stopped: $message"
 }
 
 # ----------------------------------------------------------------------------

@@ -93,7 +93,52 @@ Findings
   notes of the sign-off tool give about 20 minutes for that on a smaller
   block).
 - A retry in the same session inherits the aborted attempt's state.
+- In a session of its own, the third attempt finished (section "Third
+  attempt"): hold and slew came close to closing, and setup stayed on the
+  old pick path.
 
-The stage has still not finished a run, so no routed figure after repair
-exists. Not run: final database, views and sign-off on the repaired
-database.
+Third attempt
+=============
+
+The third attempt read the database that the second had written with the
+wires of the ten nets around ``u_flit_tx.g_entry[0].entry[131]`` taken
+off (``5_4_eco_retry3.odb``), in a session of its own at six threads. It
+passed both earlier stopping points, met no other pin without an access
+point, and finished with no violation:
+
+.. code-block:: text
+
+   pin access           13.6 min
+   pass 0               40.4 min   5,369 violations
+   pass 1               49.5 min     182
+   passes 2 to 4        37.2 min       6
+   last pass             7.9 min       0
+   detailed routing   2 h 15 min in all, 26.8 GB at the peak
+   eco: detailed routing done on attempt 3
+
+So the stage did complete on run 18's database, after two stops on
+DRT-1231 and three sessions. Its own routed report, on parasitics
+extracted from the new wires (SS and FF loaded, functional constraints):
+
+.. code-block:: text
+
+                         before repair        after repair and routing
+   setup, worst          -62.71 ps            -68.81 ps
+   setup, total          -4.12 ns             -1.77 ns
+   hold, worst           -37.91 ps            -1.68 ps
+   hold, total           -5.13 ns             -0.005 ns
+   slew violations       62                   15
+   capacitance            0                    0
+
+Read on that database with the same parasitics, the worst setup paths are
+the tracker's pick (``u_tracker.release_q[4]`` to ``pick_line_q[3]``,
+-68.81 ps, and the next 14 endpoints all into ``pick_line_q``) and the
+AXI W output register behind ``host_wready`` (-3.03 ps at
+``u_host_port.u_w_out.out_data[177]``). Run 18's netlist still has the
+pick logic from before commit 50654b5, which no repair on the routed
+database can shorten enough; the repair had estimated -24.38 ps on it with
+placement parasitics for the changed nets, and the routed wires gave 44 ps
+more. Hold is within 2 ps of closing, and slew misses fell from 62 to 15.
+
+The final database, views and sign-off were not run on this database.
+
