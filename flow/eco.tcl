@@ -4,8 +4,8 @@
 
 # The routed database is timed on parasitics extracted from its wires. Slew,
 # capacitance, setup and hold are repaired there; only new and resized cells
-# are legalised, and only the nets whose pins changed or moved, and the
-# other nets of the cells on them, are routed again by eco_route.tcl.
+# are legalised, and only the nets whose pins changed or moved are routed
+# again by eco_route.tcl.
 
 read_db $::env(FLOW_BUILD)/5_route.odb
 source flow/setup.tcl
@@ -211,33 +211,5 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [dict size $touched_cells] cells new, resized or moved; $rerouted routed nets to route again"
-
-# In run 22 the router twice found the SE pin of an unchanged scan flop
-# without an access point (DRT-1231) and stopped; with the wires of that
-# flop's nets and its row neighbours' taken off, the next attempt passed
-# it. The reading taken here, not proven, is that a cell that keeps its
-# place but has a pin on a net routed again can find that pin's way in
-# closed by its own other wires. So every net of a cell that has a pin on
-# a net routed again is routed again too; eco_route.tcl still starts a new
-# attempt if the router stops on such a pin.
-set unrouted {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-        lappend unrouted $net
-    }
-}
-set widened 0
-foreach net $unrouted {
-    foreach iterm [$net getITerms] {
-        foreach other [[$iterm getInst] getITerms] {
-            set other_net [$other getNet]
-            if {$other_net ne "NULL" && ![$other_net isSpecial] && [$other_net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$other_net getWire]
-                incr widened
-            }
-        }
-    }
-}
-puts "eco: $widened more nets to route again, on the cells of those nets"
 
 write_db $::env(FLOW_BUILD)/5_3_eco_repaired.odb

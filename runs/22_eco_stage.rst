@@ -142,3 +142,31 @@ more. Hold is within 2 ps of closing, and slew misses fell from 62 to 15.
 
 The final database, views and sign-off were not run on this database.
 
+Trial: every net of the cells on a rerouted net
+===============================================
+
+On the reading that a flop which keeps its place can find its pin's way in
+closed by its own other wires, a trial of ``flow/eco.tcl`` (commit
+a1c5529) also took off the wires of every other net of each cell on a net
+routed again. It ran the whole stage again on run 18's routed database at
+six threads, in a scratch folder, with the scan_enable feed of commit
+51cc82b as well (the controllers' AND moved from depth 27 of the tree to
+the port buffer's output):
+
+.. code-block:: text
+
+   eco: 2183 cells new, resized or moved; 2628 routed nets to route again
+   eco: 16079 more nets to route again, on the cells of those nets
+   pass 0     65.1 min   42,523 violations   (6 h 20 min of CPU, as much as
+                                              run 18's first pass from scratch)
+   pass 1                 3,008 violations
+   pass 2     [ERROR DRT-1231] Pin u_flit_tx.g_entry\[0\].entry\[109\]$_DFF_P_/SI
+              does not have access point
+
+It passed both places where run 22 had stopped, but met another unchanged
+flop's pin without an access point in its third pass, after 2 h 10 min,
+and was stopped there. Taking off the cells' own wires therefore does not
+remove the cause, and it makes the first pass as long as routing from
+scratch, so the stage went back to routing only the nets whose pins
+changed or moved, with the retry in a new session for each such pin.
+
