@@ -15,13 +15,102 @@ read_flow_sdc
 # Pin access crowds M2, so it keeps the most spare capacity. The macros
 # block M1 to M4, which leaves M6 as the only horizontal layer over them,
 # and its overflow gathered there (over the completion store), so the upper
-# horizontal layers keep little in reserve.
+# horizontal layers keep little in reserve. Run 23's netlist, with the
+# corner windows below cleared, still left 34 overflow after 15 passes,
+# every one horizontal and one or two tracks over, in 30 gcells at macro
+# edges (the east store's pin edge, the retry pair's pin edge, the gap over
+# the data field) on M4 (14), M6 (14) and M2 (5); M4 and M6 therefore keep
+# 5 points less in reserve than in run 18 (0.15 and 0.05 there).
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0.00
 set_global_routing_layer_adjustment M7 0.05
+
+# ----------------------------------------------------------------------------
+# The corridors at the completion store's top corners
+# ----------------------------------------------------------------------------
+
+# Between the completion store's top (y = 55.44 um) and the data field's
+# bottom (y = 66.96 um), the 11.5 um gap is the only way on every layer from
+# the centre of the core to its south-west and south-east, and it narrows
+# where a store macro's top corner meets a data macro's bottom corner. Over
+# the macros only M6 runs horizontally, so at the east store's pin edge and
+# the data macro's west edge above it every horizontal net changes layer.
+# Run 23's placement put 492 cells (84 um2, u_flit_rx logic among them) in
+# the 18 um of the gap at the east store's corner, where run 18 had few;
+# global routing (15 passes) then left 45 of its 64 overflowing gcells in
+# the column x = 177 to 179 um from y = 45 to 75 um, and 9 at the west
+# store's corner, and with 50 passes it did not converge in 26. With only
+# the gap itself cleared (y = 55.44 to 66.96 um), it had not converged
+# after 21 passes. The cells in both corners' windows, from 10 um under the
+# store's top to 9 um over the field's bottom and 9 um either side, are
+# moved out before global routing: a placement blockage over each window,
+# the legaliser, and the blockage taken off again, so that later
+# legalisation (the eco stage) and the placement checks see the rows as
+# before. Taps and row-end cells stay. The count and displacement are
+# reported below.
+proc clear_corridors {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set stores {}
+    set field_bottom {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[string match *u_completion_store* [$inst getName]]} {
+            lappend stores $box
+        } elseif {[$master getName] eq "fakeram_256x128"} {
+            set y [$box yMin]
+            if {$field_bottom eq "" || $y < $field_bottom} {
+                set field_bottom $y
+            }
+        }
+    }
+    if {[llength $stores] != 2 || $field_bottom eq ""} {
+        error "route: completion store pair or data field not found"
+    }
+    set reach [expr {round(9.0 * $dbu)}]
+    set below [expr {round(10.0 * $dbu)}]
+    set above [expr {round(9.0 * $dbu)}]
+    set west [lindex [lsort -integer -index 0 [lmap box $stores {list [$box xMin] [$box yMax]}]] 0]
+    set east [lindex [lsort -integer -index 0 [lmap box $stores {list [$box xMax] [$box yMax]}]] end]
+    set blockages {}
+    foreach corner [list $west $east] {
+        lassign $corner x top
+        set blockage [odb::dbBlockage_create $block \
+            [expr {$x - $reach}] [expr {$top - $below}] [expr {$x + $reach}] [expr {$field_bottom + $above}]]
+        lappend blockages $blockage
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$cx >= $x - $reach && $cx <= $x + $reach
+                && $cy >= $top - $below && $cy <= $field_bottom + $above} {
+                incr moved
+            }
+        }
+        puts [format "route: window x = %.2f to %.2f, y = %.2f to %.2f um: %d cells to move out" \
+            [expr {($x - $reach) / double($dbu)}] [expr {($x + $reach) / double($dbu)}] \
+            [expr {($top - $below) / double($dbu)}] [expr {($field_bottom + $above) / double($dbu)}] $moved]
+    }
+    join_fences
+    detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    check_placement
+}
+source flow/repair.tcl
+clear_corridors
 
 # Global routing gives up a net's rule where it is crowded, one net at a
 # time with ten more passes each (GRT-0273), which never finished here. The
@@ -70,7 +159,6 @@ if {$overflow_gcells > 0} {
     puts "route: global route without overflow"
 }
 
-source flow/repair.tcl
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -102,6 +190,12 @@ source flow/repair.tcl
 # repairs it on the parasitics extracted from the routed wires.
 set repair [expr {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)}]
 if {$repair} {
+    # Each repeater that repair adds is routed again at once, with the
+    # congestion passes of the last global route. Stack samples in runs 23
+    # and 24 found every repeater in those passes (getOverflow2Dmaze), and
+    # repair did not finish its first pass in 40 and 12 minutes. Two
+    # passes serve there; the incremental routes below get the whole count.
+    grt::set_congestion_iterations 2
     estimate_parasitics -global_routing
     repair_design_all -slew_margin 20 -cap_margin 10
     delay_scan_inputs HB4xp67_ASAP7_75t_L 3
@@ -113,6 +207,7 @@ if {$repair} {
     global_route -end_incremental -allow_congestion -congestion_iterations $iterations \
         -congestion_report_file $congestion
 
+    grt::set_congestion_iterations 2
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100 -max_utilization 75
 
@@ -122,6 +217,14 @@ if {$repair} {
     global_route -end_incremental -allow_congestion -congestion_iterations $iterations \
         -congestion_report_file $congestion
 }
+
+set overflow_gcells 0
+if {[file exists $congestion]} {
+    set report [open $congestion]
+    set overflow_gcells [regexp -all {violation type:} [read $report]]
+    close $report
+}
+puts "route: $overflow_gcells congested gcells after repair"
 
 # ----------------------------------------------------------------------------
 # Antennas

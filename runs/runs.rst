@@ -29,7 +29,7 @@ sign-off run; its DRC figure is the deck's count beyond the pending rows.
 Run 19's rows are trials of the tree builder's clustering on run 18's
 placement, each read at the clock-tree stage. Run 20 is ``make signoff``
 from a clean checkout; its databases are run 18's, byte for byte.
-Run 21's rows are trials of the tree's structure on run 18's placement, read at the clock-tree stage (hold was not read). Run 22, the eco stage on run 18's routed database, has no row: its routing did not finish. Run 23 took the pick's age mask through the flow and stopped at global route: its overflow is that of 15 passes, and the stage's repair did not finish.
+Run 21's rows are trials of the tree's structure on run 18's placement, read at the clock-tree stage (hold was not read). Run 22 is the eco stage on run 18's routed database: its row is its own routed report (extracted, SS and FF loaded), after the third attempt. Run 24 takes run 23's clock-tree database through global route; its row is read after repair. Run 23 took the pick's age mask through the flow and stopped at global route: its overflow is that of 15 passes, and the stage's repair did not finish.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
 run, as ``signoff run --record`` wrote them (run 18).
 The hand-off views and the clock controllers' netlist simulation on run
@@ -88,6 +88,7 @@ The hand-off views and the clock controllers' netlist simulation on run
    21   late pick, trial t7    clock tree    -0.069     -15.9     --      --        --      35,231      21_tree_structure
    21   late pick, trial t9    clock tree    -0.069     -15.7     --      --        --      35,234      21_tree_structure
    21   late pick, trial t10   clock tree    -0.111     -24.8     --      --        --      35,348      21_tree_structure
+   22   late pick              eco route     -0.069     -1.77     -0.002  --        0       --          22_eco_stage
    23   pick age mask          placement     -0.027     -0.10     --      --        --      33,896      23_pick_mask
    23   pick age mask          clock tree    -0.037     -4.5      +0.003  --        --      35,547      23_pick_mask
    23   pick age mask          global route  --         --        --      71        --      --          23_pick_mask

@@ -1,0 +1,114 @@
+===============================================
+Run 24: global route at the store's top corners
+===============================================
+
+.. sectnum::
+
+Purpose
+=======
+
+Run 23's netlist (the pick's age mask, commit 50654b5) did not get through
+global routing: with 50 congestion passes the overflow was still there
+after 26, and with 15 passes 71 overflow remained on 64 gcells, 46 of them
+in the column x = 177 to 179 um at the east completion store macro's top
+corner. Run 24 takes run 23's clock-tree database (``4_cts.odb``, not run
+again) through global routing with changes to ``flow/route.tcl`` only.
+
+Cause
+=====
+
+The completion store pair stands at the south centre with its pins east,
+and the data field starts 11.5 um above it. Where a store macro's top
+corner meets a data macro's bottom corner, that gap is the only way on
+every layer from the core's centre to its south-east and south-west. Over
+the macros only M6 runs horizontally (M1 to M4 are blocked), so every
+horizontal net there changes layer at the macro edges. Run 23's placement
+put 492 cells (84 um2, ``u_flit_rx`` logic among them) in the 18 um of that
+gap at the east store's corner, where run 18 had few.
+
+.. code-block:: text
+
+   run 23, 15 passes, congested gcells by 10 um square (x, y in um)
+   (180, 50) 17   (180, 60) 14   (180, 70) 14   (100, 50 to 70) 6
+   others: (190, 110 to 160) 6, (100, 110 to 160) 3, (170, 50) 1, (180, 110) 3
+
+Trials
+======
+
+Each trial is a change to the global-route stage ahead of global routing,
+read on the stage's own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Cells moved
+     - Global route
+   * - a
+     - cells moved out of the gap at both corners (x +-9 um, y 55.44 to
+       66.96 um), by a placement blockage and the legaliser
+     - 460 and 422
+     - 50 passes: overflow not removed after 21 (about 50 minutes),
+       stopped
+   * - b
+     - windows from 10 um under the store's top to 9 um over the field's
+       bottom
+     - 975 and 766, largest move 16.4 um
+     - 15 passes: 34 overflow on 30 gcells, all horizontal and one or two
+       tracks over (M4 14, M6 14, M2 5, M3 1), at macro edges: the east
+       store's pin edge (11), the retry pair's pin edge and the gap over the
+       data field (14), others (5)
+   * - c
+     - trial b, and M4 and M6 layer adjustments 0.10 and 0.00 in place of
+       0.15 and 0.05
+     - as b
+     - 50 passes: no overflow after 11 (14 min 41 s)
+
+Trial c is the stage as committed. Its congestion report:
+
+.. code-block:: text
+
+   Layer   Resource  Demand    Usage   Overflow
+   M2       929358   439360   47.28%   0
+   M3      1452156   683368   47.06%   0
+   M4      1226056   506276   41.29%   0
+   M5      1419591   378276   26.65%   0
+   M6      1420885   556908   39.19%   0
+   M7      1366046   128643    9.42%   0
+   Total   7814092  2692831   34.46%   0
+
+Trial b was not run with 50 passes, so whether the windows alone would
+have converged is not known. The lower reserve on M4 and M6 leaves the
+detailed router less room at the macro edges; run 18's detailed routing
+ended with no violation at the old settings.
+
+Repair on global-route parasitics
+=================================
+
+After global routing without overflow, the stage's design repair did not
+finish either at first: a stack sample found each new repeater routed
+again with the full 50 congestion passes (``updateDirtyRoutes``,
+``FastRouteCore::getOverflow2Dmaze``), as in run 23, and the stage was
+stopped after 12 minutes of repair. The stage now sets two passes for the
+repeaters' own incremental routes and gives the incremental routes after
+repair the whole count (``grt::set_congestion_iterations``). With that,
+the second run of the stage (the same placement and global route, 11
+passes, 12.5 minutes) gave:
+
+.. code-block:: text
+
+   design repair   773 slew and 8 capacitance violations (20% and 10% in hand)
+                   1,351 buffers in 751 nets, 66 cells resized, +0.8% area
+   scan inputs     48 delay cells on 16 scan inputs
+   sync stages     63 delay cells on 31 of 45 first-stage SI pins; 2 left
+                   short, u_config_ring.u_count_request_sync and
+                   u_window_request_sync (shift hold -180.1 and -186.6 ps,
+                   8 cells needed, 6 fit their functional setup slack)
+   setup repair    901 endpoints, from -163.4 ps (TNS -43.0 ns), the worst
+                   into u_tracker.pick_line_q
+
+Run 20's stage repaired from -155.7 ps on 567 endpoints to +0.002 ps. The
+setup repair had not finished after 45 minutes when this record was
+written; detailed routing, the eco stage and sign-off of this netlist have
+not run.

@@ -23,7 +23,7 @@ The block is **not signed off**. The last whole `signoff run` is run 18's
 verdict SIGNOFF FAIL), and run 20 rebuilt the same layout with `make
 signoff` from a clean checkout and got the same figures. Later runs changed
 the RTL and the flow and have not yet reached sign-off (run 23 stopped at
-global route). Figures that rest on the fakeram views are estimates,
+global route, run 24 got its netlist through global route). Figures that rest on the fakeram views are estimates,
 because those views have typical timing only.
 
 | Target | Specification | Measured | Run | Commit |
@@ -46,7 +46,7 @@ because those views have typical timing only.
 | Power | reported | 119.7 mW | 18 | 0b9696f |
 | Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count), 107,458 in the final database; run 23: 86,293 synthesised | 18; 23 | 0b9696f; 50654b5 |
 | Outline | 4:3, 53% at the floorplan; die 59,280 to 59,300 um2 | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | 08 | fixed at RTL freeze |
-| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23: 71 overflow after 15 global passes, not routed | 18; 23 | 0b9696f; 50654b5 |
+| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23's netlist: 71 overflow after 15 global passes with run 18's flow; none after 11 with run 24's global-route stage, not yet detail-routed | 18; 24 | 0b9696f; this commit's flow |
 
 Closed: lock, size, placement, structure, design, grid, bench, equiv,
 coverage, crossings, lvs, power, parasitics, corners, macros, rtl, gatesim,
@@ -74,8 +74,9 @@ The runs since the last whole sign-off run, each with its record in
 | 19 | clustering settings of the tree builder, at the clock-tree stage | none meets the insertion limit |
 | 20 | `make signoff THREADS=14 ECO=0` from a clean checkout of ffee50e | run 18's databases bit for bit, and its sign-off figures |
 | 21 | three changes of the clk_link tree's structure, at the clock-tree stage | none meets the limits; clk_host gets worse in each |
-| 22 | the eco stage on run 18's routed database (commits 86fe246 to 53efe89) | repair as before (setup -24.4 ps, hold +5.0 ps, 2,183 cells); routing again stopped on DRT-1231 at the same pin of an unchanged flop; with the wires around it taken off, a new session's attempt passed that point and stopped on DRT-1231 at another SE pin; stopped there, unfinished |
+| 22 | the eco stage on run 18's routed database (commits 86fe246 to 3535250) | repair as before (2,183 cells); routing stopped twice on DRT-1231 at SE pins of unchanged flops; the third attempt, in a session of its own with the wires around both pins taken off, routed with no violation in 2 h 15 min at six threads. Its routed report: hold -37.9 to -1.7 ps, slew misses 62 to 15, setup TNS -4.12 to -1.77 ns, setup worst -68.8 ps on the old pick path. Not signed off |
 | 23 | the pick's age mask and the other changes since run 18 through the flow | pick path -48.3 to -36.6 ps at the clock-tree stage; global route did not converge (71 overflow at the completion store's pin edge), and the run stopped before detailed routing |
+| 24 | run 23's clock-tree database through global route, with the cells moved out of windows at the completion store's top corners and 5 points less reserve on M4 and M6 | no overflow after 11 passes; design repair 1,351 buffers; setup repair from -163.4 ps on 901 endpoints still running when recorded; not yet detail-routed |
 
 The hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF for
 each mode, netlist, SPEF and an integration SDC per mode) are built and
