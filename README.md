@@ -46,7 +46,7 @@ because those views have typical timing only.
 | Power | reported | 119.7 mW | 18 | 0b9696f |
 | Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count), 107,458 in the final database; run 23: 86,293 synthesised | 18; 23 | 0b9696f; 50654b5 |
 | Outline | 4:3, 53% at the floorplan; die 59,280 to 59,300 um2 | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | 08 | fixed at RTL freeze |
-| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23's netlist: 71 overflow after 15 global passes with run 18's flow; none after 11 with run 24's global-route stage, not yet detail-routed | 18; 24 | 0b9696f; this commit's flow |
+| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23's netlist: 71 overflow after 15 global passes with run 18's flow; none after 11 with run 24's global-route stage, not yet detail-routed | 18; 24 | 0b9696f; b7ef562 |
 
 Closed: lock, size, placement, structure, design, grid, bench, equiv,
 coverage, crossings, lvs, power, parasitics, corners, macros, rtl, gatesim,
