@@ -108,7 +108,53 @@ passes, 12.5 minutes) gave:
    setup repair    901 endpoints, from -163.4 ps (TNS -43.0 ns), the worst
                    into u_tracker.pick_line_q
 
-Run 20's stage repaired from -155.7 ps on 567 endpoints to +0.002 ps. The
-setup repair had not finished after 45 minutes when this record was
-written; detailed routing, the eco stage and sign-off of this netlist have
-not run.
+The setup repair ended after 55 minutes at -85.1 ps with 184 endpoints
+still failing (RSZ-0062), where run 20's stage had repaired from -155.7 ps
+on 567 endpoints to +0.002 ps. After the last incremental route the
+stage's own report, on global-route parasitics, reads:
+
+.. code-block:: text
+
+   route: 0 congested gcells after repair
+   worst slack max -147.84    tns max  -5141.88     (ps)
+   worst slack min  -87.23    tns min -21341.92
+
+Timing path
+===========
+
+The worst setup path runs from ``u_tracker.entry_valid_q[10]`` through 18
+cells to ``u_tracker.pick_line_q[6]``. Its cells lie far apart: from
+(56, 22) um to a group at (91 to 114, 60 to 65) um, back west to (14, 58)
+and (22, 57), then east to (134, 69) and (151, 72). The middle group sits
+in the west store corner's window, and clearing it moved those cells 4 to
+10 um. Three long nets alone cost 129, 61 and 82 ps of cell delay at their
+loads. The launching flop is clocked at 385.1 ps and the capturing one at
+324.6 ps, so 60 ps of the miss is skew between their leaf clusters.
+
+.. code-block:: text
+
+   u_tracker.entry_valid_q[10]/CLK     385.1   (clkbuf_leaf_1311)
+   u_tracker.pick_line_q[6]/CLK       1324.6   (clkbuf_leaf_125)
+   data arrival                       1430.9
+   data required                      1283.1
+   slack                              -147.8
+
+Hold at this stage is not repaired (the eco stage repairs it on routed
+parasitics); the worst, -87.2 ps, is at ``u_host_port.u_w_fifo.g_slot[7]``.
+
+Findings
+========
+
+- Clearing the corner windows and giving M4 and M6 more capacity removed
+  the overflow (trial c). Repair needs few congestion passes per repeater,
+  or it does not finish.
+- The netlist's pick path is 148 ps short at global route, against
+  -36.6 ps at the clock-tree stage on placement parasitics. The
+  placement spreads its cells over 140 um, across the corner window, and
+  its two flops sit 60 ps apart on the tree. Detailed routing was not
+  started, since timing is far from met. Next: keep the tracker's pick
+  cells together at placement (a region for the pick logic, or the corner
+  windows kept free already at global placement) and give the
+  ``pick_line_q`` flops useful skew after the tree.
+- Detailed routing, the eco stage and sign-off of this netlist have not
+  run.

@@ -92,6 +92,7 @@ The hand-off views and the clock controllers' netlist simulation on run
    23   pick age mask          placement     -0.027     -0.10     --      --        --      33,896      23_pick_mask
    23   pick age mask          clock tree    -0.037     -4.5      +0.003  --        --      35,547      23_pick_mask
    23   pick age mask          global route  --         --        --      71        --      --          23_pick_mask
+   24   pick age mask          global route  -0.148     -5.1      -0.087  0         --      --          24_store_corners
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs
