@@ -139,6 +139,13 @@ loads. The launching flop is clocked at 385.1 ps and the capturing one at
    data required                      1283.1
    slack                              -147.8
 
+All 34 ``pick_line_q`` flops fail setup on their inputs (-43.1 to
+-147.8 ps), and every path out of them has room: read on the same
+database and parasitics, the worst setup slack from any of them is
++184.3 ps (``pick_line_q[0]``), and 26 of them have more than +580 ps.
+Their hold slack out of the flops is -11.0 to +44.7 ps, which a later
+clock on these flops would raise. Hold into them was not read.
+
 Hold at this stage is not repaired (the eco stage repairs it on routed
 parasitics); the worst, -87.2 ps, is at ``u_host_port.u_w_fifo.g_slot[7]``.
 
@@ -152,9 +159,11 @@ Findings
   -36.6 ps at the clock-tree stage on placement parasitics. The
   placement spreads its cells over 140 um, across the corner window, and
   its two flops sit 60 ps apart on the tree. Detailed routing was not
-  started, since timing is far from met. Next: keep the tracker's pick
-  cells together at placement (a region for the pick logic, or the corner
-  windows kept free already at global placement) and give the
-  ``pick_line_q`` flops useful skew after the tree.
+  started, since timing is far from met. Next: give the 34
+  ``pick_line_q`` flops a later clock after the tree (useful skew, up to
+  about 150 ps, which their output paths can take once hold into them is
+  read), and keep the tracker's pick cells together at placement (a region
+  for the pick logic, or the corner windows kept free already at global
+  placement).
 - Detailed routing, the eco stage and sign-off of this netlist have not
   run.
