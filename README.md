@@ -74,7 +74,7 @@ The runs since the last whole sign-off run, each with its record in
 | 19 | clustering settings of the tree builder, at the clock-tree stage | none meets the insertion limit |
 | 20 | `make signoff THREADS=14 ECO=0` from a clean checkout of ffee50e | run 18's databases bit for bit, and its sign-off figures |
 | 21 | three changes of the clk_link tree's structure, at the clock-tree stage | none meets the limits; clk_host gets worse in each |
-| 22 | the eco stage on run 18's routed database (commits 86fe246 to 3535250) | repair as before (2,183 cells); routing stopped twice on DRT-1231 at SE pins of unchanged flops; the third attempt, in a session of its own with the wires around both pins taken off, routed with no violation in 2 h 15 min at six threads. Its routed report: hold -37.9 to -1.7 ps, slew misses 62 to 15, setup TNS -4.12 to -1.77 ns, setup worst -68.8 ps on the old pick path. Not signed off |
+| 22 | the eco stage on run 18's routed database (commits 86fe246 to 3535250) | repair as before (2,183 cells); routing stopped twice on DRT-1231 at SE pins of unchanged flops; the third attempt, in a session of its own with the wires around both pins taken off, routed with no violation in 2 h 15 min at six threads. Its routed report: hold -37.9 to -1.7 ps, slew misses 62 to 15, setup TNS -4.12 to -1.77 ns, setup worst -68.8 ps on the old pick path. Not signed off. A trial that also rerouted every net of the cells on changed nets met DRT-1231 again in its third pass and was reverted |
 | 23 | the pick's age mask and the other changes since run 18 through the flow | pick path -48.3 to -36.6 ps at the clock-tree stage; global route did not converge (71 overflow at the completion store's pin edge), and the run stopped before detailed routing |
 | 24 | run 23's clock-tree database through global route, with the cells moved out of windows at the completion store's top corners and 5 points less reserve on M4 and M6 | no overflow after 11 passes; after repair -148 ps setup (the pick path, spread over 140 um and 60 ps of skew between its flops) and -87 ps hold (not repaired at this stage); detailed routing not started |
 
