@@ -37,7 +37,7 @@ include tests/test_modes/test_modes.mk
 # floorplan check both read the placed database and run side by side.
 CI_JOBS       ?= 4
 CI_EARLY_JOBS ?= $(THREADS)
-CI_TARGETS    := ci-function ci-sync-cases ci-early ci-floorplan
+CI_TARGETS    := ci-function ci-sync-cases ci-tracker-pick ci-early ci-floorplan
 
 .PHONY: $(CI_TARGETS)
 
@@ -49,6 +49,10 @@ ci-function:
 
 ci-sync-cases:
 	tests/sync_first_stage/run.sh
+
+# The tracker's tree pick proven equal to the one-hot pick it replaced
+ci-tracker-pick:
+	TRACKER_PICK_WORK=$(abspath $(BUILD))/tracker_pick tests/tracker_pick/run.sh
 
 ci-early: ci-place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/3_place_global.odb -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/ci-early

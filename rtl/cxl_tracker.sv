@@ -134,26 +134,6 @@ module cxl_tracker #(
         return first;
     endfunction
 
-    // Same, with the entries at or after the oldest given as a mask, so that
-    // the comparison with the base is made a cycle earlier, at a register
-    function automatic logic [N-1:0] oldest_first_from(input logic [N-1:0] candidates,
-                                                       input logic [N-1:0] at_or_after_base);
-        logic [N-1:0] upper;
-        logic [N-1:0] pool;
-        logic [N-1:0] earlier;
-        logic [N-1:0] first;
-        upper = candidates & at_or_after_base;
-        pool = (|upper) ? upper : candidates;
-        for (int i = 0; i < N; i++) begin
-            earlier = '0;
-            for (int j = 0; j < i; j++) begin
-                earlier[j] = pool[j];
-            end
-            first[i] = pool[i] & ~(|earlier);
-        end
-        return first;
-    endfunction
-
     // Entries at or after an index, as a mask
     function automatic logic [N-1:0] at_or_after(input index_t base);
         logic [N-1:0] mask;
@@ -1005,18 +985,99 @@ module cxl_tracker #(
     // side, and engine_start chooses between them just ahead of the pick
     // registers. The result is the same function as one pick that reads
     // engine_start at its start.
-    logic [N-1:0]       lookup_left;
-    logic [N-1:0]       lookup_first;
-    logic [1:0]         take_engine_by;
-    logic [1:0]         take_lookup_by;
-    logic [1:0][N-1:0]  pick_first_by;
-    logic [1:0][33:0]   pick_line_by;
-    logic [1:0][IW-1:0] pick_prev_by;
-    logic               take_engine;
-    logic               take_lookup;
-    logic [N-1:0]       pick_first;
-    logic [33:0]        pick_line_next;
-    index_t             pick_prev_next;
+    //
+    // The oldest candidate is found by trees of two-way choices
+    // (cxl_oldest_pick) that carry each entry's line, previous index and
+    // write flag up with the choice, level by level. A one-hot pick followed
+    // by a 32-way AND-OR select of the same data missed setup at SS (run
+    // 18's sign-off report, u_tracker.release_q to pick_line_q, -0.063 ns on
+    // 217 endpoints; -0.148 ns on run 24's global-route parasitics, of which
+    // the select after the one-hot pick took about 390 ps). Whether the
+    // engine or a lookup goes is decided before the trees, on the candidate
+    // vectors, which gives the same pick as choosing between two picks.
+    localparam int PW = 34 + IW + 1;
+
+    // The pick trees below are written out for five index bits: 17 to 32
+    // entries, the missing ones never candidates
+    if (N > 32 || N <= 16) begin : g_pick_size
+        $error("tracker: the pick is written for 17 to 32 entries, not %0d", N);
+    end
+
+    // The oldest-first pick: the lowest-index candidate at or after the
+    // base (given as a mask), else the lowest-index candidate; its index
+    // and data, or zeros when there is no candidate. Each pick is a tree
+    // of two-way choices (pick_pair): a node takes its lower half's pick
+    // when that half holds a candidate, else its upper half's, and carries
+    // the data and the index up with the choice.
+    typedef struct packed {
+        logic          valid;
+        index_t        index;
+        logic [PW-1:0] data;
+    } pick_t;
+
+    function automatic pick_t pick_pair(input pick_t lower, input pick_t upper, input int level);
+        pick_t result;
+        result.valid = lower.valid | upper.valid;
+        result.index = lower.valid ? lower.index : (upper.index | index_t'(1 << level));
+        result.data  = lower.valid ? lower.data : upper.data;
+        return result;
+    endfunction
+
+    function automatic pick_t first_pick(input logic [N-1:0] valid, input logic [N-1:0][PW-1:0] data);
+        pick_t level0 [32];
+        pick_t level1 [16];
+        pick_t level2 [8];
+        pick_t level3 [4];
+        pick_t level4 [2];
+        for (int i = 0; i < 32; i++) begin
+            if (i < N) begin
+                level0[i] = '{valid: valid[i], index: '0, data: data[i]};
+            end else begin
+                level0[i] = '0;
+            end
+        end
+        for (int j = 0; j < 16; j++) begin
+            level1[j] = pick_pair(level0[2*j], level0[2*j+1], 0);
+        end
+        for (int j = 0; j < 8; j++) begin
+            level2[j] = pick_pair(level1[2*j], level1[2*j+1], 1);
+        end
+        for (int j = 0; j < 4; j++) begin
+            level3[j] = pick_pair(level2[2*j], level2[2*j+1], 2);
+        end
+        for (int j = 0; j < 2; j++) begin
+            level4[j] = pick_pair(level3[2*j], level3[2*j+1], 3);
+        end
+        return pick_pair(level4[0], level4[1], 4);
+    endfunction
+
+    function automatic logic [IW+PW-1:0] oldest_pick(input logic [N-1:0] candidates,
+                                                    input logic [N-1:0] at_or_after_base,
+                                                    input logic [N-1:0][PW-1:0] data);
+        pick_t upper;
+        pick_t all;
+        upper = first_pick(candidates & at_or_after_base, data);
+        all   = first_pick(candidates, data);
+        if (upper.valid) begin
+            return {upper.index, upper.data};
+        end else if (all.valid) begin
+            return {all.index, all.data};
+        end
+        return '0;
+    endfunction
+
+    logic [N-1:0][PW-1:0] pick_data;
+    logic [N-1:0]         lookup_left;
+    logic [1:0]           take_engine_by;
+    logic [1:0]           take_lookup_by;
+    logic [1:0][IW-1:0]   pick_index_by;
+    logic [1:0][PW-1:0]   pick_data_by;
+    logic                 take_engine;
+    logic                 take_lookup;
+
+    for (genvar i = 0; i < N; i++) begin : g_pick_data
+        assign pick_data[i] = {entry_write_q[i], prev_view[i], entry_line_q[i]};
+    end
 
     always_comb begin
         for (int i = 0; i < N; i++) begin
@@ -1024,18 +1085,13 @@ module cxl_tracker #(
         end
     end
 
-    assign lookup_first = oldest_first_from(lookup_left, release_upper_q);
-
     for (genvar s = 0; s < 2; s++) begin : g_start
         // s stands for engine_start
         logic [N-1:0] engine_left;
         logic         engine_idle_next;
         logic         engine_skipped;
-        logic [N-1:0] engine_first;
         logic         take_engine_s;
-        logic [N-1:0] pick_first_s;
-        logic [33:0]  pick_line_s;
-        index_t       pick_prev_s;
+        logic [N-1:0] pick_pool_s;
 
         always_comb begin
             for (int i = 0; i < N; i++) begin
@@ -1046,34 +1102,18 @@ module cxl_tracker #(
         // After an update start is refused by the store, one lookup goes first
         assign engine_idle_next = ((engine_state_q == ENG_IDLE) & (s == 0)) | engine_finish;
         assign engine_skipped   = engine_want & (s == 0);
-        assign engine_first     = oldest_first_from(engine_left, release_upper_q);
         assign take_engine_s    = engine_idle_next & (|engine_left)
                                 & ~(engine_skipped & (|lookup_left));
-        assign pick_first_s     = take_engine_s ? engine_first : lookup_first;
+        assign pick_pool_s      = take_engine_s ? engine_left : lookup_left;
 
-        always_comb begin
-            pick_line_s = '0;
-            pick_prev_s = '0;
-            for (int i = 0; i < N; i++) begin
-                if (pick_first_s[i]) begin
-                    pick_line_s = pick_line_s | entry_line_q[i];
-                    pick_prev_s = pick_prev_s | prev_view[i];
-                end
-            end
-        end
+        assign {pick_index_by[s], pick_data_by[s]} = oldest_pick(pick_pool_s, release_upper_q, pick_data);
 
         assign take_engine_by[s] = take_engine_s;
         assign take_lookup_by[s] = ~take_engine_s & (|lookup_left);
-        assign pick_first_by[s]  = pick_first_s;
-        assign pick_line_by[s]   = pick_line_s;
-        assign pick_prev_by[s]   = pick_prev_s;
     end
 
-    assign take_engine    = take_engine_by[engine_start];
-    assign take_lookup    = take_lookup_by[engine_start];
-    assign pick_first     = pick_first_by[engine_start];
-    assign pick_line_next = pick_line_by[engine_start];
-    assign pick_prev_next = pick_prev_by[engine_start];
+    assign take_engine = take_engine_by[engine_start];
+    assign take_lookup = take_lookup_by[engine_start];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1085,10 +1125,8 @@ module cxl_tracker #(
 
     always_ff @(posedge clk) begin
         pick_engine_q <= take_engine;
-        pick_index_q  <= encode(pick_first);
-        pick_line_q   <= pick_line_next;
-        pick_prev_q   <= pick_prev_next;
-        pick_write_q  <= |(pick_first & entry_write_q);
+        pick_index_q  <= pick_index_by[engine_start];
+        {pick_write_q, pick_prev_q, pick_line_q} <= pick_data_by[engine_start];
     end
 
     // ------------------------------------------------------------------------

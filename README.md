@@ -63,8 +63,14 @@ shift hold at the synchronisers' first stages (fix in the flow since
 `rtl/` needs a reason from a report, a review finding or a failing test,
 named in its commit message. Since freeze: c06b9fe packs two tracker
 tables (sign-off's `rtl` check, run 13a), 2e2b97d chooses the pick late
-(run 14's timing report) and 50654b5 keeps the pick's age mask as a
-register (run 18's sign-off report, setup from `u_tracker.release_q`).
+(run 14's timing report), 50654b5 keeps the pick's age mask as a
+register (run 18's sign-off report, setup from `u_tracker.release_q`),
+and the commit that adds run 26 makes the pick a tree of two-way choices
+that carries each entry's data with it (run 18's sign-off report and run
+24's global route, setup into `u_tracker.pick_line_q`). That change is the
+same function: `tests/tracker_pick/run.sh` (in CI) proves the tracker
+equal, register for register, to the tracker of 50654b5, and fails on a
+copy whose tree prefers the upper half's data.
 
 The runs since the last whole sign-off run, each with its record in
 `runs/`:
