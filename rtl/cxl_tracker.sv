@@ -992,9 +992,12 @@ module cxl_tracker #(
     // by a 32-way AND-OR select of the same data missed setup at SS (run
     // 18's sign-off report, u_tracker.release_q to pick_line_q, -0.063 ns on
     // 217 endpoints; -0.148 ns on run 24's global-route parasitics, of which
-    // the select after the one-hot pick took about 390 ps). Whether the
-    // engine or a lookup goes is decided before the trees, on the candidate
-    // vectors, which gives the same pick as choosing between two picks.
+    // the select after the one-hot pick took about 390 ps). The lookup pick
+    // and the engine pick for each value of engine_start are worked out side
+    // by side, and whether the engine or a lookup goes chooses between them
+    // after the trees: chosen ahead of the trees, on the candidate vectors,
+    // that choice lay in series with them (setup slack at synthesis, no
+    // wires: 318 ps into pick_line_q, against 387 ps so).
     localparam int PW = 34 + IW + 1;
 
     // The pick trees below are written out for five index bits: 17 to 32
@@ -1085,13 +1088,16 @@ module cxl_tracker #(
         end
     end
 
+    logic [IW+PW-1:0] lookup_pick;
+    assign lookup_pick = oldest_pick(lookup_left, release_upper_q, pick_data);
+
     for (genvar s = 0; s < 2; s++) begin : g_start
         // s stands for engine_start
         logic [N-1:0] engine_left;
         logic         engine_idle_next;
         logic         engine_skipped;
         logic         take_engine_s;
-        logic [N-1:0] pick_pool_s;
+        logic [IW+PW-1:0] engine_pick_s;
 
         always_comb begin
             for (int i = 0; i < N; i++) begin
@@ -1104,9 +1110,9 @@ module cxl_tracker #(
         assign engine_skipped   = engine_want & (s == 0);
         assign take_engine_s    = engine_idle_next & (|engine_left)
                                 & ~(engine_skipped & (|lookup_left));
-        assign pick_pool_s      = take_engine_s ? engine_left : lookup_left;
+        assign engine_pick_s    = oldest_pick(engine_left, release_upper_q, pick_data);
 
-        assign {pick_index_by[s], pick_data_by[s]} = oldest_pick(pick_pool_s, release_upper_q, pick_data);
+        assign {pick_index_by[s], pick_data_by[s]} = take_engine_s ? engine_pick_s : lookup_pick;
 
         assign take_engine_by[s] = take_engine_s;
         assign take_lookup_by[s] = ~take_engine_s & (|lookup_left);
