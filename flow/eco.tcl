@@ -5,7 +5,9 @@
 # The routed database is timed on parasitics extracted from its wires. Slew,
 # capacitance, setup and hold are repaired there; only new and resized cells
 # are legalised, and only the nets whose pins changed or moved are routed
-# again by eco_route.tcl.
+# again by eco_route.tcl. Global routing follows every change in this
+# session (incremental), so that each new or changed net has guides for the
+# detailed router.
 
 read_db $::env(FLOW_BUILD)/5_route.odb
 source flow/setup.tcl
@@ -211,5 +213,73 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [dict size $touched_cells] cells new, resized or moved; $rerouted routed nets to route again"
+
+# ----------------------------------------------------------------------------
+# Guides for the nets to route
+# ----------------------------------------------------------------------------
+
+# The detailed router routes a net without wires only where it has guides,
+# and passes over one without them with no message: in run 22 the 1,959
+# nets that repair had added were left without wires (run 25's lvs check),
+# since the next session's incremental global route had no record of them.
+# Here global routing starts incrementally on the guides in the database,
+# and each net to route is made known to it as changed: a new net is built
+# again under its own name with the same pins, since the global router only
+# follows nets that it has seen created, and any other net has one pin
+# connected again. Repair runs before this, since the global router's
+# incremental update of a net that repair splits stopped with GRT-0703 on
+# run 18's database. The trunk's rules are off for global routing, as in
+# the global-route stage.
+set trunk_rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend trunk_rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+set to_route [unrouted_nets]
+global_route -start_incremental
+set rebuilt 0
+foreach name $to_route {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] > 0} {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        continue
+    }
+    set copy [odb::dbNet_create $block "${name}__eco"]
+    $copy setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $copy
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm connect $copy
+    }
+    odb::dbNet_destroy $net
+    $copy rename $name
+    incr rebuilt
+}
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $::env(FLOW_BUILD)/5_3_eco_congestion.rpt
+foreach {net rule} $trunk_rules {
+    $net setNonDefaultRule $rule
+}
+puts "eco: [llength $to_route] nets to route, $rebuilt of them new to global routing"
+
+# Every net without a wire needs guides
+set unguided 0
+foreach name [unrouted_nets] {
+    if {[llength [[$block findNet $name] getGuides]] == 0} {
+        puts "eco: $name has neither wires nor guides"
+        incr unguided
+    }
+}
+if {$unguided > 0} {
+    error "eco: $unguided nets have neither wires nor guides"
+}
+puts "eco: [llength [unrouted_nets]] nets to route, each with guides"
 
 write_db $::env(FLOW_BUILD)/5_3_eco_repaired.odb

@@ -2,9 +2,11 @@
 # eco_route.tcl  --  the nets that the eco stage changed, routed again
 # ============================================================================
 
-# The eco stage left the nets whose pins it changed or moved without wires.
-# Global routing gives them guides incrementally, and detailed routing
-# routes them beside the wires of every other net.
+# The eco stage left the nets whose pins it changed or moved without wires,
+# each with guides from its incremental global route, and detailed routing
+# routes them beside the wires of every other net. The router leaves a net
+# without guides alone and reports nothing, so the stage counts the nets
+# still without wires at its end.
 
 # ECO_ROUTE_ATTEMPT numbers the sessions that a pin without access point
 # starts (below); the first reads the eco stage's database.
@@ -21,26 +23,6 @@ set ::clock_tree_built 1
 read_flow_sdc
 
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Guides for the nets without wires
-# ----------------------------------------------------------------------------
-
-# The trunk's rules are off for global routing, as in the global-route stage
-set trunk_rules {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend trunk_rules $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-global_route -start_incremental
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(FLOW_BUILD)/5_4_eco_congestion.rpt
-foreach {net rule} $trunk_rules {
-    $net setNonDefaultRule $rule
-}
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -111,6 +93,10 @@ if {[catch {tee -file $transcript $route} message]} {
     exit 3
 }
 puts "eco: detailed routing done on attempt $attempt"
+set open_nets [unrouted_nets]
+if {[llength $open_nets] > 0} {
+    error "eco: [llength $open_nets] nets are still without wires after detailed routing, for example [lrange $open_nets 0 4]"
+}
 check_antennas -report_file $::env(FLOW_BUILD)/5_4_eco_antenna.rpt
 
 write_db $::env(FLOW_BUILD)/5_eco.odb

@@ -40,3 +40,23 @@ proc report_eco {when} {
     report_tns -min
     puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
+
+# Signal nets with two or more pins and no wire. The eco route of run 22
+# reported no violation and left 1,959 nets that repair had added without
+# wires, since they had no guides (run 25's lvs and parasitics checks).
+proc unrouted_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+            continue
+        }
+        set type [$net getSigType]
+        if {$type eq "POWER" || $type eq "GROUND"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
