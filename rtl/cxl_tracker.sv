@@ -1012,32 +1012,30 @@ module cxl_tracker #(
     // of two-way choices (pick_pair): a node takes its lower half's pick
     // when that half holds a candidate, else its upper half's, and carries
     // the data and the index up with the choice.
-    typedef struct packed {
-        logic          valid;
-        index_t        index;
-        logic [PW-1:0] data;
-    } pick_t;
+    // A node of a pick tree: {valid, index, data}
+    typedef logic [IW+PW:0] pick_t;
 
     function automatic pick_t pick_pair(input pick_t lower, input pick_t upper, input int level);
-        pick_t result;
-        result.valid = lower.valid | upper.valid;
-        result.index = lower.valid ? lower.index : (upper.index | index_t'(1 << level));
-        result.data  = lower.valid ? lower.data : upper.data;
-        return result;
+        logic          lower_valid;
+        logic          upper_valid;
+        index_t        index;
+        logic [PW-1:0] data;
+        lower_valid = lower[IW+PW];
+        upper_valid = upper[IW+PW];
+        index = lower_valid ? lower[IW+PW-1:PW] : (upper[IW+PW-1:PW] | index_t'(1 << level));
+        data  = lower_valid ? lower[PW-1:0] : upper[PW-1:0];
+        return {lower_valid | upper_valid, index, data};
     endfunction
 
     function automatic pick_t first_pick(input logic [N-1:0] valid, input logic [N-1:0][PW-1:0] data);
-        pick_t level0 [32];
-        pick_t level1 [16];
-        pick_t level2 [8];
-        pick_t level3 [4];
-        pick_t level4 [2];
-        for (int i = 0; i < 32; i++) begin
-            if (i < N) begin
-                level0[i] = '{valid: valid[i], index: '0, data: data[i]};
-            end else begin
-                level0[i] = '0;
-            end
+        pick_t [31:0] level0;
+        pick_t [15:0] level1;
+        pick_t [7:0]  level2;
+        pick_t [3:0]  level3;
+        pick_t [1:0]  level4;
+        level0 = '0;
+        for (int i = 0; i < N; i++) begin
+            level0[i] = {valid[i], index_t'(0), data[i]};
         end
         for (int j = 0; j < 16; j++) begin
             level1[j] = pick_pair(level0[2*j], level0[2*j+1], 0);
@@ -1061,10 +1059,10 @@ module cxl_tracker #(
         pick_t all;
         upper = first_pick(candidates & at_or_after_base, data);
         all   = first_pick(candidates, data);
-        if (upper.valid) begin
-            return {upper.index, upper.data};
-        end else if (all.valid) begin
-            return {all.index, all.data};
+        if (upper[IW+PW]) begin
+            return upper[IW+PW-1:0];
+        end else if (all[IW+PW]) begin
+            return all[IW+PW-1:0];
         end
         return '0;
     endfunction

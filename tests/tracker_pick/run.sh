@@ -56,7 +56,7 @@ else
 fi
 
 # The bad copy: each tree node takes the upper half's data first
-sed 's/result.data  = lower.valid ? lower.data : upper.data;/result.data  = upper.valid ? upper.data : lower.data;/' \
+sed 's/data  = lower_valid ? lower\[PW-1:0\] : upper\[PW-1:0\];/data  = upper_valid ? upper[PW-1:0] : lower[PW-1:0];/' \
     "$tracker" > "$work/cxl_tracker_bad.sv"
 if cmp -s "$tracker" "$work/cxl_tracker_bad.sv"; then
     echo "FAIL the bad copy could not be made (the tree's data choice was not found)"
