@@ -170,3 +170,17 @@ remove the cause, and it makes the first pass as long as routing from
 scratch, so the stage went back to routing only the nets whose pins
 changed or moved, with the retry in a new session for each such pin.
 
+
+Found by run 25: nets left without wires
+========================================
+
+Run 25 took this run's ``5_eco.odb`` through sign-off, whose lvs, routing
+and parasitics checks found 1,959 open nets: every net that repair had
+created (the new buffers' outputs) had neither wires nor guides. The eco
+route's incremental global route ran in a session of its own and made no
+guides for them, and the detailed router passed over them without a
+message, so "no violation" above held for the 2,628 nets that it did
+route, and the stage's routed report above timed the 1,959 without wires.
+Its figures are therefore not a routed result for those nets. The cause
+and the change to the stage (commit c618b18) are in
+``runs/25_eco_signoff.rst``.

@@ -29,7 +29,7 @@ sign-off run; its DRC figure is the deck's count beyond the pending rows.
 Run 19's rows are trials of the tree builder's clustering on run 18's
 placement, each read at the clock-tree stage. Run 20 is ``make signoff``
 from a clean checkout; its databases are run 18's, byte for byte.
-Run 21's rows are trials of the tree's structure on run 18's placement, read at the clock-tree stage (hold was not read). Run 22 is the eco stage on run 18's routed database: its row is its own routed report (extracted, SS and FF loaded), after the third attempt. Run 24 takes run 23's clock-tree database through global route; its row is read after repair. Run 23 took the pick's age mask through the flow and stopped at global route: its overflow is that of 15 passes, and the stage's repair did not finish.
+Run 21's rows are trials of the tree's structure on run 18's placement, read at the clock-tree stage (hold was not read). Run 22 is the eco stage on run 18's routed database: its row is its own routed report (extracted, SS and FF loaded), after the third attempt. Run 24 takes run 23's clock-tree database through global route; its row is read after repair. Run 23 took the pick's age mask through the flow and stopped at global route: its overflow is that of 15 passes, and the stage's repair did not finish. Run 25 is a whole sign-off run of run 22's eco database; its slack leaves out the 1,959 nets that the eco stage left without wires (lvs and routing fail on them), its hold is shift mode's (functional hold -0.0017 ns at FF), and its area is run 18's. Run 26's placement row has ideal clocks; its worst path there is clk_host's (the AXI W output register behind host_wready), clk_link's is -0.0014 ns.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
 run, as ``signoff run --record`` wrote them (run 18).
 The hand-off views and the clock controllers' netlist simulation on run
@@ -93,6 +93,9 @@ The hand-off views and the clock controllers' netlist simulation on run
    23   pick age mask          clock tree    -0.037     -4.5      +0.003  --        --      35,547      23_pick_mask
    23   pick age mask          global route  --         --        --      71        --      --          23_pick_mask
    24   pick age mask          global route  -0.148     -5.1      -0.087  0         --      --          24_store_corners
+   25   late pick              sign-off      -0.069     -1.77     -0.174  --        --      --          25_eco_signoff
+   26   pick trees             placement     -0.048     -0.39     --      --        --      34,209      26_pick_tree
+   26   pick trees             clock tree    -0.067     -4.0      +0.003  --        --      35,792      26_pick_tree
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs
@@ -109,4 +112,8 @@ The hand-off views and the clock controllers' netlist simulation on run
    20   ``make signoff``, clean       SIGNOFF FAIL; run 18's items and figures; 24 passed,   20_clean_checkout
         checkout                      ``constrained`` and ``record`` failed on the
                                       checkout's stale records, 3 open
+   25   whole ``signoff run`` of      SIGNOFF FAIL; 23 passed; lvs, routing, parasitics      25_eco_signoff
+        run 22's eco database         (1,959 open nets), rebuilt and record failed, 3 open
+   26   ``tests/tracker_pick``        tree pick equal to 50654b5's one-hot pick (17,149      26_pick_tree
+                                      points); bad copy refused
    ===  ============================  =====================================================  ===============

@@ -18,12 +18,16 @@ whole (flow of commit 0b9696f).*
 
 ## Targets and results
 
-The block is **not signed off**. The last whole `signoff run` is run 18's
-(signoff 1.6d, RTL of 2e2b97d, flow of 0b9696f, configuration of ffee50e;
-verdict SIGNOFF FAIL), and run 20 rebuilt the same layout with `make
-signoff` from a clean checkout and got the same figures. Later runs changed
-the RTL and the flow and have not yet reached sign-off (run 23 stopped at
-global route, run 24 got its netlist through global route). Figures that rest on the fakeram views are estimates,
+The block is **not signed off**. The last whole `signoff run` of a
+complete layout is run 18's (signoff 1.6d, RTL of 2e2b97d, flow of 0b9696f,
+configuration of ffee50e; verdict SIGNOFF FAIL), and run 20 rebuilt the
+same layout with `make signoff` from a clean checkout and got the same
+figures. Run 25 signed off run 22's eco database of that layout (SIGNOFF
+FAIL): it found 1,959 nets that the eco route had left without wires, so
+its timing figures leave those nets out. Later runs changed the RTL and the
+flow and have not yet reached sign-off (run 23 stopped at global route, run
+24 got its netlist through global route, run 26 takes the tree pick
+through the flow). Figures that rest on the fakeram views are estimates,
 because those views have typical timing only.
 
 | Target | Specification | Measured | Run | Commit |
@@ -33,18 +37,18 @@ because those views have typical timing only.
 | Bench runs | all pass | 18 of 18 sign-off bench items; test-mode bench 2 of 2 (run 17) | sign-off `--only` on the RTL | 50654b5 |
 | Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | sign-off `--only` on the RTL | 50654b5 |
 | Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off `--only` on the RTL | 50654b5 |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.063 ns, 217 endpoints on the tracker's pick; outputs -0.0007 ns (sign-off). Run 23, clock-tree stage: pick path -0.037 ns against run 18's -0.048 ns there | 18; 23 | 0b9696f; 50654b5 |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.063 ns, 217 endpoints on the tracker's pick; outputs -0.0007 ns (sign-off). Run 25 (sign-off of the eco database, 1,959 nets without wires): -0.069 ns, 68 endpoints. Clock-tree stage: pick path -0.048 ns (run 18), -0.037 ns (run 23), -0.013 ns with the tree pick (run 26) | 18; 25; 23; 26 | 0b9696f; 4e6fd78; 50654b5; 1233998 |
 | Trial placement | WNS no worse than -0.050 ns | -0.004 ns (run 08); run 18 -0.017 ns, run 23 -0.027 ns | 08, 18, 23 | 0b9696f, 50654b5 |
-| Hold | slack at least 0 | -0.037 ns at FF, 602 endpoints; -0.033 ns at TT, -0.026 ns at SS | 18 | 0b9696f |
+| Hold | slack at least 0 | -0.037 ns at FF, 602 endpoints; -0.033 ns at TT, -0.026 ns at SS. Run 25, after the eco stage: -0.0017 ns at FF, 4 endpoints (1,959 nets without wires) | 18; 25 | 0b9696f; 4e6fd78 |
 | Setup and hold in shift and capture | met | capture as func; shift hold -0.037 ns at FF inside the transmit entries' chains, removal -0.010 ns at FF | 18 | 0b9696f |
 | Clock insertion delay | at most 350 ps | extracted final database: 411.4 ps clk_link, 344.9 ps clk_host. Clock-tree stage: run 18 396.7 and 338.5 ps, run 23 378.5 and 362.6 ps | 18; 23 | 0b9696f; 50654b5 |
 | Skew per fast domain | at most 80 ps | extracted final database: 108.4 ps clk_link, 63.3 ps clk_host. Clock-tree stage: run 23 79.5 and 78.6 ps | 18; 23 | 0b9696f; 50654b5 |
 | Clock slew | at most 60 ps | 78.7 ps at TT on 14 u_trace_pipe first-stage flops | 18 | 0b9696f |
-| Data slew | at most 0.32 ns | 62 pins over at SS, 20 at TT, 47 at FF (long M6 and M7 nets) | 18 | 0b9696f |
+| Data slew | at most 0.32 ns | 62 pins over at SS, 20 at TT, 47 at FF (long M6 and M7 nets). Run 25, after the eco stage: 15, 10 and 34 (1,959 nets without wires) | 18; 25 | 0b9696f; 4e6fd78 |
 | SLVT share | at most 25% of cells | 7.3% of 107,458 cells | 18 | 0b9696f |
 | Static IR drop | at most 3% per rail | passed sign-off's ir items | 18 | 0b9696f |
 | Power | reported | 119.7 mW | 18 | 0b9696f |
-| Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count), 107,458 in the final database; run 23: 86,293 synthesised | 18; 23 | 0b9696f; 50654b5 |
+| Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count), 107,458 in the final database; run 23: 86,293 synthesised; run 26: 90,658 synthesised | 18; 23; 26 | 0b9696f; 50654b5; 1233998 |
 | Outline | 4:3, 53% at the floorplan; die 59,280 to 59,300 um2 | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | 08 | fixed at RTL freeze |
 | Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23's netlist: 71 overflow after 15 global passes with run 18's flow; none after 11 with run 24's global-route stage, not yet detail-routed | 18; 24 | 0b9696f; b7ef562 |
 
@@ -65,7 +69,7 @@ named in its commit message. Since freeze: c06b9fe packs two tracker
 tables (sign-off's `rtl` check, run 13a), 2e2b97d chooses the pick late
 (run 14's timing report), 50654b5 keeps the pick's age mask as a
 register (run 18's sign-off report, setup from `u_tracker.release_q`),
-and the commit that adds run 26 makes the pick a tree of two-way choices
+and e5b2b0f, 1233998 and be90ddd make the pick a tree of two-way choices
 that carries each entry's data with it (run 18's sign-off report and run
 24's global route, setup into `u_tracker.pick_line_q`). That change is the
 same function: `tests/tracker_pick/run.sh` (in CI) proves the tracker
@@ -83,6 +87,8 @@ The runs since the last whole sign-off run, each with its record in
 | 22 | the eco stage on run 18's routed database (commits 86fe246 to 3535250) | repair as before (2,183 cells); routing stopped twice on DRT-1231 at SE pins of unchanged flops; the third attempt, in a session of its own with the wires around both pins taken off, routed with no violation in 2 h 15 min at six threads. Its routed report: hold -37.9 to -1.7 ps, slew misses 62 to 15, setup TNS -4.12 to -1.77 ns, setup worst -68.8 ps on the old pick path. Not signed off. A trial that also rerouted every net of the cells on changed nets met DRT-1231 again in its third pass and was reverted |
 | 23 | the pick's age mask and the other changes since run 18 through the flow | pick path -48.3 to -36.6 ps at the clock-tree stage; global route did not converge (71 overflow at the completion store's pin edge), and the run stopped before detailed routing |
 | 24 | run 23's clock-tree database through global route, with the cells moved out of windows at the completion store's top corners and 5 points less reserve on M4 and M6 | no overflow after 11 passes; after repair -148 ps setup (the pick path, spread over 140 um and 60 ps of skew between its flops) and -87 ps hold (not repaired at this stage); detailed routing not started |
+| 25 | a whole sign-off run of run 22's eco database (run 18's netlist; side branch `run25`, commit 4e6fd78) | SIGNOFF FAIL, 23 passed. lvs, routing and parasitics fail on 1,959 open nets: the nets that the eco repair had created got no guides and no wires (the eco stage's own routed report had timed them without wires). With that caveat: setup -68.8 ps on the pick (68 endpoints), hold -1.7 ps at FF (4), slew misses 15 at SS. Cause fixed in the eco stage (c618b18): guides made in the repair session, and a count of nets without wires that fails the stage |
+| 26 | the tracker's pick as trees of two-way choices (e5b2b0f, 1233998; the same function, proven in CI) through the flow | placement: clk_link -1.4 ps, the pick no longer among the worst paths; clock-tree stage: the pick -12.9 ps on 3 flops (run 23: -36.6 ps), -67.2 ps in all on the AXI W output register behind host_wready; global route running |
 
 The hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF for
 each mode, netlist, SPEF and an integration SDC per mode) are built and
@@ -109,9 +115,11 @@ The test command, run by `.ci/run` on every landing:
     make ci
 
 It runs `signoff run signoff/muang_cxl.toml --only lock,design,bench,mutants,coverage`
-and the synchroniser first-stage check on its good and bad test netlists
-(`tests/sync_first_stage/run.sh` on `tests/cases/sync_first_stage/`) beside
-the flow through global placement, which stops on an unconstrained
+the synchroniser first-stage check on its good and bad test netlists
+(`tests/sync_first_stage/run.sh` on `tests/cases/sync_first_stage/`) and
+the proof that the tracker's tree pick equals the one-hot pick of 50654b5
+(`tests/tracker_pick/run.sh`, about four minutes on one core, which must
+also refuse a bad copy) beside the flow through global placement, which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply. Then `signoff run --early` and the floorplan and scan
 check run side by side on the placed database. The parts are make targets
