@@ -192,7 +192,11 @@ scan-shift:
 # integration notes allow before a rising edge of clk_test.
 SCAN_ENABLE_LEAD_PS ?= 3000
 
-controller-netlist: $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/muang_cxl.spef
+# Like the other own checks it starts no stage: with the final database as
+# a prerequisite, run 25's make signoff, which took an older database as
+# built (-o, not passed on to a recursive make), began the flow again from
+# global placement here. The script fails on a missing input.
+controller-netlist:
 	SCAN_ENABLE_LEAD_PS=$(SCAN_ENABLE_LEAD_PS) tests/clock_controller/netlist.sh \
 		$(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/muang_cxl.spef
 

@@ -90,9 +90,14 @@ the nets left without wires and fails on any. That count reads 1,959 on
 run 22's ``5_eco.odb`` and 0 on run 18's routed database.
 
 On run 18's routed database the changed repair session ended with 4,588
-nets to route, 1,959 of them new to global routing, each with guides. Its
-eco route was started beside run 26 and had not finished when this record
-was written.
+nets to route, 1,959 of them new to global routing, each with guides.  Its
+eco route (five threads, beside run 26) stopped on DRT-1231 in both of its
+first two attempts, at the same two SE pins of unchanged flops as in run
+22 (``u_flit_rx.u_crc.g_bit[10].g_group[5].sum`` after 41 minutes, 70% into
+the first pass, and ``u_flit_tx.g_entry[0].entry[131]`` after 43 minutes);
+a third attempt was not started, since it could not finish before this
+record was landed, so the new count of nets without wires has not yet run
+at the end of a completed eco route.
 
 Own checks
 ==========

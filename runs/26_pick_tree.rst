@@ -78,5 +78,49 @@ took to -0.0007 ns in run 18. The clock-tree stage repaired hold with
 Global route
 ============
 
-The global-route stage started at 01:05 and was still in its design
-repair when this record was first written.
+The global-route stage (flow of b7ef562, run 24's) ran from 01:05 to 02:42
+at eight threads, 1 h 37 min:
+
+.. code-block:: text
+
+   corner windows        631 and 849 cells moved out
+   global route          no overflow after 22 extra passes (30 min; run 24: 11)
+   design repair         1,123 slew and 15 capacitance violations; 2,078 buffers
+                         on 1,098 nets, 115 cells resized
+   scan inputs           48 delay cells on 16 scan inputs
+   first-stage SI        60 delay cells on 23 of 45 pins; 14 left one cell short
+                         of the 20 ps margin (u_config_ring count and window
+                         request synchronisers: 8 needed, 7 fit; twelve host
+                         port FIFO read-pointer bits: 3 needed, 2 fit)
+   setup repair          -197.3 ps, 760 endpoints -> -23.0 ps, 28 endpoints
+                         (14 min; 134 buffers, 636 resized, 8 cloned)
+   after repair          0 congested gcells
+   final report          setup -20.13 ps, TNS -0.47 ns; hold -36.76 ps,
+                         TNS -4.50 ns (hold is the eco stage's)
+
+Against run 24 on the old pick (-147.8 ps, TNS -5.14 ns, hold -87.2 ps),
+read the same way. On the saved database, with global-route parasitics
+(SS, functional constraints with scan_enable free), 68 endpoints fail:
+
+.. code-block:: text
+
+   register                               failing   worst
+   u_tracker.entry_phase_q                  24      -20.1 ps
+   u_host_port.u_w_out.out_data             15      -17.0 ps (clk_host)
+   u_tracker.entry_valid_q                  13      -19.9 ps
+   u_tracker.entry_root_index_q              6
+   u_tracker.u_line_cache.slice_q            3
+   u_tracker.pick_line_q                     1       -2.5 ps (34 flops)
+   u_tracker.pick_index_q                    1       -6.2 ps
+   u_tracker.pick_prev_q                     1       -3.0 ps
+   six other registers                     1 each
+
+The pick is no longer the block's worst path. Hold misses at this stage
+lie on scan SI paths (worst -36.8 ps, ``u_flit_rx.check_flit[470]/SI``),
+which the eco stage repairs on routed parasitics.
+
+Detailed routing was not started: it takes about 1 h 40 min at 14 threads,
+longer than was left before this record was landed. The database
+(``build/flow/5_1_global_route.odb``) is that of 1233998's synthesis, whose
+logic be90ddd keeps with other net names, so a rebuild from be90ddd gives
+a netlist of the same cells under other names and not this database.

@@ -96,6 +96,7 @@ The hand-off views and the clock controllers' netlist simulation on run
    25   late pick              sign-off      -0.069     -1.77     -0.174  --        --      --          25_eco_signoff
    26   pick trees             placement     -0.048     -0.39     --      --        --      34,209      26_pick_tree
    26   pick trees             clock tree    -0.067     -4.0      +0.003  --        --      35,792      26_pick_tree
+   26   pick trees             global route  -0.020     -0.47     -0.037  0         --      --          26_pick_tree
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs

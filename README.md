@@ -37,7 +37,7 @@ because those views have typical timing only.
 | Bench runs | all pass | 18 of 18 sign-off bench items; test-mode bench 2 of 2 (run 17) | sign-off `--only` on the RTL | 50654b5 |
 | Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | sign-off `--only` on the RTL | 50654b5 |
 | Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off `--only` on the RTL | 50654b5 |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.063 ns, 217 endpoints on the tracker's pick; outputs -0.0007 ns (sign-off). Run 25 (sign-off of the eco database, 1,959 nets without wires): -0.069 ns, 68 endpoints. Clock-tree stage: pick path -0.048 ns (run 18), -0.037 ns (run 23), -0.013 ns with the tree pick (run 26) | 18; 25; 23; 26 | 0b9696f; 4e6fd78; 50654b5; 1233998 |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.063 ns, 217 endpoints on the tracker's pick; outputs -0.0007 ns (sign-off). Run 25 (sign-off of the eco database, 1,959 nets without wires): -0.069 ns, 68 endpoints. Clock-tree stage: pick path -0.048 ns (run 18), -0.037 ns (run 23), -0.013 ns with the tree pick (run 26). Run 26 after global-route repair: -0.020 ns, 68 endpoints, the pick -0.0025 ns | 18; 25; 23; 26 | 0b9696f; 4e6fd78; 50654b5; 1233998 |
 | Trial placement | WNS no worse than -0.050 ns | -0.004 ns (run 08); run 18 -0.017 ns, run 23 -0.027 ns | 08, 18, 23 | 0b9696f, 50654b5 |
 | Hold | slack at least 0 | -0.037 ns at FF, 602 endpoints; -0.033 ns at TT, -0.026 ns at SS. Run 25, after the eco stage: -0.0017 ns at FF, 4 endpoints (1,959 nets without wires) | 18; 25 | 0b9696f; 4e6fd78 |
 | Setup and hold in shift and capture | met | capture as func; shift hold -0.037 ns at FF inside the transmit entries' chains, removal -0.010 ns at FF | 18 | 0b9696f |
@@ -50,7 +50,7 @@ because those views have typical timing only.
 | Power | reported | 119.7 mW | 18 | 0b9696f |
 | Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count), 107,458 in the final database; run 23: 86,293 synthesised; run 26: 90,658 synthesised | 18; 23; 26 | 0b9696f; 50654b5; 1233998 |
 | Outline | 4:3, 53% at the floorplan; die 59,280 to 59,300 um2 | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | 08 | fixed at RTL freeze |
-| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23's netlist: 71 overflow after 15 global passes with run 18's flow; none after 11 with run 24's global-route stage, not yet detail-routed | 18; 24 | 0b9696f; b7ef562 |
+| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23's netlist: 71 overflow after 15 global passes with run 18's flow; none after 11 with run 24's global-route stage. Run 26 (tree pick): no overflow after 22 passes, none after repair; not yet detail-routed | 18; 24; 26 | 0b9696f; b7ef562; 1233998 |
 
 Closed: lock, size, placement, structure, design, grid, bench, equiv,
 coverage, crossings, lvs, power, parasitics, corners, macros, rtl, gatesim,
@@ -88,7 +88,7 @@ The runs since the last whole sign-off run, each with its record in
 | 23 | the pick's age mask and the other changes since run 18 through the flow | pick path -48.3 to -36.6 ps at the clock-tree stage; global route did not converge (71 overflow at the completion store's pin edge), and the run stopped before detailed routing |
 | 24 | run 23's clock-tree database through global route, with the cells moved out of windows at the completion store's top corners and 5 points less reserve on M4 and M6 | no overflow after 11 passes; after repair -148 ps setup (the pick path, spread over 140 um and 60 ps of skew between its flops) and -87 ps hold (not repaired at this stage); detailed routing not started |
 | 25 | a whole sign-off run of run 22's eco database (run 18's netlist; side branch `run25`, commit 4e6fd78) | SIGNOFF FAIL, 23 passed. lvs, routing and parasitics fail on 1,959 open nets: the nets that the eco repair had created got no guides and no wires (the eco stage's own routed report had timed them without wires). With that caveat: setup -68.8 ps on the pick (68 endpoints), hold -1.7 ps at FF (4), slew misses 15 at SS. Cause fixed in the eco stage (c618b18): guides made in the repair session, and a count of nets without wires that fails the stage |
-| 26 | the tracker's pick as trees of two-way choices (e5b2b0f, 1233998; the same function, proven in CI) through the flow | placement: clk_link -1.4 ps, the pick no longer among the worst paths; clock-tree stage: the pick -12.9 ps on 3 flops (run 23: -36.6 ps), -67.2 ps in all on the AXI W output register behind host_wready; global route running |
+| 26 | the tracker's pick as trees of two-way choices (e5b2b0f, 1233998; the same function, proven in CI) through the flow | clock-tree stage: the pick -12.9 ps on 3 flops (run 23: -36.6 ps). Global route without overflow (22 extra passes); after repair -20.1 ps setup (TNS -0.47 ns, 68 endpoints: tracker entry state, the host W output register, the pick -2.5 ps on one flop) against run 24's -148 ps, and -36.8 ps hold on scan SI paths (the eco stage's); 14 first-stage SI pins one delay cell short; detailed routing not started |
 
 The hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF for
 each mode, netlist, SPEF and an integration SDC per mode) are built and
