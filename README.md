@@ -88,7 +88,7 @@ The runs since the last whole sign-off run, each with its record in
 | 23 | the pick's age mask and the other changes since run 18 through the flow | pick path -48.3 to -36.6 ps at the clock-tree stage; global route did not converge (71 overflow at the completion store's pin edge), and the run stopped before detailed routing |
 | 24 | run 23's clock-tree database through global route, with the cells moved out of windows at the completion store's top corners and 5 points less reserve on M4 and M6 | no overflow after 11 passes; after repair -148 ps setup (the pick path, spread over 140 um and 60 ps of skew between its flops) and -87 ps hold (not repaired at this stage); detailed routing not started |
 | 25 | a whole sign-off run of run 22's eco database (run 18's netlist; side branch `run25`, commit 4e6fd78) | SIGNOFF FAIL, 23 passed. lvs, routing and parasitics fail on 1,959 open nets: the nets that the eco repair had created got no guides and no wires (the eco stage's own routed report had timed them without wires). With that caveat: setup -68.8 ps on the pick (68 endpoints), hold -1.7 ps at FF (4), slew misses 15 at SS. Cause fixed in the eco stage (c618b18): guides made in the repair session, and a count of nets without wires that fails the stage |
-| 26 | the tracker's pick as trees of two-way choices (e5b2b0f, 1233998; the same function, proven in CI) through the flow | clock-tree stage: the pick -12.9 ps on 3 flops (run 23: -36.6 ps). Global route without overflow (22 extra passes); after repair -20.1 ps setup (TNS -0.47 ns, 68 endpoints: tracker entry state, the host W output register, the pick -2.5 ps on one flop) against run 24's -148 ps, and -36.8 ps hold on scan SI paths (the eco stage's); 14 first-stage SI pins one delay cell short; detailed routing not started |
+| 26 | the tracker's pick as trees of two-way choices (1233998, with the logic that be90ddd keeps; the same function as before, proven in CI) through global route | clock-tree stage: the pick -12.9 ps on 3 flops (run 23: -36.6 ps). Global route without overflow (22 extra passes); after repair -20.1 ps setup (TNS -0.47 ns, 68 endpoints: tracker entry state, the host W output register, the pick -2.5 ps on one flop) against run 24's -148 ps, and -36.8 ps hold on scan SI paths (the eco stage's); 14 first-stage SI pins one delay cell short; detailed routing not started |
 
 The hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF for
 each mode, netlist, SPEF and an integration SDC per mode) are built and
@@ -114,7 +114,7 @@ The test command, run by `.ci/run` on every landing:
 
     make ci
 
-It runs `signoff run signoff/muang_cxl.toml --only lock,design,bench,mutants,coverage`
+It runs `signoff run signoff/muang_cxl.toml --only lock,design,bench,mutants,coverage`,
 the synchroniser first-stage check on its good and bad test netlists
 (`tests/sync_first_stage/run.sh` on `tests/cases/sync_first_stage/`) and
 the proof that the tracker's tree pick equals the one-hot pick of 50654b5
