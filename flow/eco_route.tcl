@@ -3,10 +3,11 @@
 # ============================================================================
 
 # The eco stage left the nets whose pins it changed or moved without wires,
-# each with guides from its incremental global route, and detailed routing
-# routes them beside the wires of every other net. The router leaves a net
-# without guides alone and reports nothing, so the stage counts the nets
-# still without wires at its end.
+# each with guides from its incremental global route. Here every wire is
+# taken off and the whole design is routed again on the guides, as in the
+# detailed-route stage (below). The router leaves a net without guides
+# alone and reports nothing, so the stage counts the nets still without
+# wires at its end.
 
 # ECO_ROUTE_ATTEMPT numbers the sessions that a pin without access point
 # starts (below); the first reads the eco stage's database.
@@ -22,7 +23,45 @@ source flow/extract.tcl
 set ::clock_tree_built 1
 read_flow_sdc
 
+# ----------------------------------------------------------------------------
+# Every wire off
+# ----------------------------------------------------------------------------
+
+# Routed beside the kept wires of the other nets (the router's incremental
+# mode), the eco route stopped on DRT-1231 at an SE pin of an unchanged flop
+# in every run that tried it: run 18's eco stage, twice in run 22, and twice
+# in the trial of the eco stage's guides on run 18's database (u_flit_rx
+# CRC and u_flit_tx entry flops, 41 and 43 minutes into the first pass).
+# Neither flop nor its neighbours had moved, and pin access had found
+# access points for every pin. The message comes from the router's set-up
+# of one routing window, when a pin of a net in that window has none of
+# its access points inside it (FlexDRWorker::initNet_term_helper in
+# OpenROAD's source); which kept wire puts the pin in the window was not
+# found. No run of the detailed-route stage has met it. So every
+# wire is taken off and the router works from the guides of every net,
+# which the global-route stage and the eco stage's incremental global route
+# left in the database; the time is that of the detailed-route stage.
 set block [ord::get_db_block]
+if {$attempt == 1} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco: wires of $destroyed nets taken off; every net routed again on its guides"
+    set unguided 0
+    foreach name [unrouted_nets] {
+        if {[llength [[$block findNet $name] getGuides]] == 0} {
+            incr unguided
+        }
+    }
+    if {$unguided > 0} {
+        error "eco: $unguided nets to route have no guides"
+    }
+}
+
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -52,7 +91,6 @@ proc row_neighbours {inst} {
     return $found
 }
 
-set block [ord::get_db_block]
 set last_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 set transcript $::env(FLOW_BUILD)/5_4_eco_route_attempt$attempt.txt
 set route [list detailed_route \
