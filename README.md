@@ -27,7 +27,9 @@ FAIL): it found 1,959 nets that the eco route had left without wires, so
 its timing figures leave those nets out. Later runs changed the RTL and the
 flow and have not yet reached sign-off (run 23 stopped at global route, run
 24 got its netlist through global route, run 26 takes the tree pick
-through the flow). Figures that rest on the fakeram views are estimates,
+through global route, and run 27 found that this layout does not route
+in detail: the router was stopped in its ninth pass with 3,786
+violations, removing 5 to 8% a pass). Figures that rest on the fakeram views are estimates,
 because those views have typical timing only.
 
 | Target | Specification | Measured | Run | Commit |
@@ -50,7 +52,7 @@ because those views have typical timing only.
 | Power | reported | 119.7 mW | 18 | 0b9696f |
 | Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count), 107,458 in the final database; run 23: 86,293 synthesised; run 26: 90,658 synthesised | 18; 23; 26 | 0b9696f; 50654b5; 1233998 |
 | Outline | 4:3, 53% at the floorplan; die 59,280 to 59,300 um2 | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | 08 | fixed at RTL freeze |
-| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23's netlist: 71 overflow after 15 global passes with run 18's flow; none after 11 with run 24's global-route stage. Run 26 (tree pick): no overflow after 22 passes, none after repair; not yet detail-routed | 18; 24; 26 | 0b9696f; b7ef562; 1233998 |
+| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23's netlist: 71 overflow after 15 global passes with run 18's flow; none after 11 with run 24's global-route stage. Run 26 (tree pick): no overflow after 22 passes, none after repair. Run 27, detailed routing of run 26's database: 3,786 violations when stopped in the ninth pass (run 18: none after eight), on M2 to M4 where the guides outnumber the tracks | 18; 24; 26; 27 | 0b9696f; b7ef562; 1233998 |
 
 Closed: lock, size, placement, structure, design, grid, bench, equiv,
 coverage, crossings, lvs, power, parasitics, corners, macros, rtl, gatesim,
@@ -89,6 +91,7 @@ The runs since the last whole sign-off run, each with its record in
 | 24 | run 23's clock-tree database through global route, with the cells moved out of windows at the completion store's top corners and 5 points less reserve on M4 and M6 | no overflow after 11 passes; after repair -148 ps setup (the pick path, spread over 140 um and 60 ps of skew between its flops) and -87 ps hold (not repaired at this stage); detailed routing not started |
 | 25 | a whole sign-off run of run 22's eco database (run 18's netlist; side branch `run25`, commit 4e6fd78) | SIGNOFF FAIL, 23 passed. lvs, routing and parasitics fail on 1,959 open nets: the nets that the eco repair had created got no guides and no wires (the eco stage's own routed report had timed them without wires). With that caveat: setup -68.8 ps on the pick (68 endpoints), hold -1.7 ps at FF (4), slew misses 15 at SS. Cause fixed in the eco stage (c618b18): guides made in the repair session, and a count of nets without wires that fails the stage |
 | 26 | the tracker's pick as trees of two-way choices (1233998, with the logic that be90ddd keeps; the same function as before, proven in CI) through global route | clock-tree stage: the pick -12.9 ps on 3 flops (run 23: -36.6 ps). Global route without overflow (22 extra passes); after repair -20.1 ps setup (TNS -0.47 ns, 68 endpoints: tracker entry state, the host W output register, the pick -2.5 ps on one flop) against run 24's -148 ps, and -36.8 ps hold on scan SI paths (the eco stage's); 14 first-stage SI pins one delay cell short; detailed routing not started |
+| 27 | detailed routing of run 26's global-route database, 14 threads | stopped in the ninth pass after 3 h 45 min with 3,786 violations (run 18: none after eight passes), each pass removing 5 to 8%. The global router's guides outnumber the tracks in 1.5 (M2) to 5.7 (M6) times as many cells as in run 18, most in the host port's south-east corner (81% of its area in cells against 66%, with tracker logic and more hold buffers), at the completion store's top corners and west of the retry pair. The eco route now routes every net again from its guides (206f175), since routing beside kept wires stopped on DRT-1231 in every eco route tried |
 
 The hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF for
 each mode, netlist, SPEF and an integration SDC per mode) are built and
