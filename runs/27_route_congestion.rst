@@ -140,6 +140,39 @@ before routing:
 - take the layer reserves back to run 18's (M4 0.15, M6 0.05), so that
   global route reports the congestion that detailed routing meets.
 
+Trial: fewer cells in the south-east corner
+===========================================
+
+The first of these was tried at global placement, in a scratch checkout
+of 16fdae7 at two threads, beside the routing below: before
+``global_placement``, eight soft placement blockages 1.5 um wide every
+5 um over the corner (x 241 to 279.5 um, y 1.08 to 20 um; 30% of its
+area), which the global placer counts as filled. Each placement was then
+routed globally as it stood (the flow's layer reserves, five passes, no
+repair, one thread; a script in a scratch folder) and read with
+``scripts/guide_demand``:
+
+.. code-block:: text
+
+                                run 26 placement        trial
+   corner cell area (global)    530 um2, 65%            318 um2, 39%
+   tracker cells in the corner  191                     0
+   weighted congestion (gpl)    1.864                   1.481
+   worst slack (gpl, ideal)     -119 ps, TNS -19.3 ns   -215 ps, TNS -10.3 ns
+   global route, 5 passes       overflow 141            overflow 132
+                                1.617 m                 1.674 m
+   cells over, die              M2 5,814  M6 2,997      M2 5,512  M6 3,741
+   host corner                  M2 215  M3 93           M2 74  M3 40
+   host port, y 20-60 um        M2 216  M3 52           M2 296  M3 128
+   store west top               M6 454                  M6 762
+   store east top               M6 678                  M6 467
+
+The corner empties as intended, but the congestion moves north of it and
+to the west store corner, the die as a whole gains 3.5% of wire and 25%
+more full M6 cells, and the worst placement slack grows by 96 ps. The
+trial is not taken into the flow: the corner is one of several full
+places, and moving its cells elsewhere does not lower the demand.
+
 A second routing at three passes (``DROUTE_END_ITER=3``) followed, to
 write the router's violation report with locations and a database whose
 wires give timing on routed parasitics; its figures follow below when it

@@ -131,10 +131,14 @@ under one `make -j --keep-going`, so a failing part stops only those that need i
 checks and `CI_EARLY_JOBS` those of the early run. Synthesis and global
 placement use little more than one core, so `.ci/run` gives the flow four
 threads and the function checks the remaining cores. On a fresh clone of
-commit b575ebe with an empty `HOME`, `.ci/run` passed in 42 minutes on this
-machine's 15 cores, beside flow runs; global placement alone takes about
-26 minutes of it since the tracker change of 50654b5, so CI stays above
-the 20 minutes aimed at.
+commit bf22f39 with an empty `HOME`, `.ci/run` passed in 35 minutes on this
+machine's 15 cores, beside flow runs. The flow through global placement
+is the longest part: global placement alone takes about 26 minutes, at
+four threads as at eight (run 26: 27 minutes), since its timing-driven
+and routability-driven passes run mostly on one core; the early run and
+the floorplan check then take about 4 minutes, and the function checks
+(about 5 minutes) and the tracker proof (about 4) run beside the flow.
+CI therefore stays above the 20 minutes aimed at.
 
 | Target | What it does |
 |---|---|
