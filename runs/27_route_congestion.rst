@@ -125,18 +125,24 @@ Reading
 =======
 
 The tree pick adds about 4,400 synthesised cells (90,658 against 86,293
-for 50654b5) and 10% of wire, and the placement puts tracker logic into
-the host port's corner, which its own registers, FIFO and hold buffers
-already fill. The design as placed in run 26 does not route in detail
+for 50654b5) and 5.6% of cell pins (300,045 against 284,101 connections
+in the two synthesis netlists of run 26's comparison) and 10% of routed
+wire, and the placement puts tracker logic into the host port's corner,
+which its own registers, FIFO and hold buffers already fill. The design as placed in run 26 does not route in detail
 within a session. What comes next, each to be judged at global placement
 (its weighted congestion) and on the guides (``scripts/guide_demand``)
 before routing:
 
 - keep the tracker's logic out of the south-east corner (a region or a
   partial blockage), and give the host port's hold buffers room there;
-- check what in the tree pick the extra wire comes from (each node carries
-  the entry's line, previous index and write flag), and whether carrying
-  fewer bits up the tree keeps the setup gain;
+- check what in the tree pick the extra wire comes from, and whether
+  carrying fewer bits up the trees keeps the setup gain. Read in the RTL:
+  each of the three picks (the lookup's and the engine's for either start)
+  runs two trees, one over the entries at or after the release base and
+  one over all, and every node carries 46 bits (valid, index, and the
+  entry's 40 data bits: write flag, previous index, line), so six trees of
+  23 two-way choices move the data where the one-hot pick had three
+  24-way AND-OR selects;
 - take the layer reserves back to run 18's (M4 0.15, M6 0.05), so that
   global route reports the congestion that detailed routing meets.
 
