@@ -179,7 +179,8 @@ more full M6 cells, and the worst placement slack grows by 96 ps. The
 trial is not taken into the flow: the corner is one of several full
 places, and moving its cells elsewhere does not lower the demand.
 
-A second routing at three passes (``DROUTE_END_ITER=3``) followed, to
-write the router's violation report with locations and a database whose
-wires give timing on routed parasitics; its figures follow below when it
-has finished.
+A second routing of the same database, ending after its fourth pass
+(``DROUTE_END_ITER=3``, passes 0 to 3), followed at 14 threads, to write
+the router's violation report with locations and a database whose wires
+give timing on routed parasitics. Its first three passes gave the same
+counts as the first routing (64,251, 15,293 and 12,778).
