@@ -183,4 +183,34 @@ A second routing of the same database, ending after its fourth pass
 (``DROUTE_END_ITER=3``, passes 0 to 3), followed at 14 threads, to write
 the router's violation report with locations and a database whose wires
 give timing on routed parasitics. Its first three passes gave the same
-counts as the first routing (64,251, 15,293 and 12,778).
+counts as the first routing (64,251, 15,293 and 12,778), and the fourth
+ended at 5,465 as before (09:59, 2 h 4 min; no antenna violation).
+
+Where the violations lie
+========================
+
+``scripts/drc_map.py`` reads the router's report (``5_route_drc.rpt``)
+and counts its violations in 20 um squares:
+
+.. code-block:: text
+
+   y (um)     x:  80    100    120  ...  160    180    200
+   60             52    379      5       716  1,327      0
+   40            164     62      0       129  2,342      1
+
+   east store corner (x 160 to 200, y 40 to 80 um)    4,514   83%
+   west store corner (x 80 to 120, y 40 to 80 um)       657   12%
+   host port corner (x 240 to 280, y 0 to 20 um)         71    1%
+   elsewhere                                            223    4%
+
+By type: end-of-line keep-out on M2 (795), M4 (745) and M3 (607), shorts
+on M2 (694), M4 (344) and M3 (295), then spacing and cut spacing on V3
+and V4; 24 name a store macro. So the router fails almost only at the
+completion store's two top corners, in the 11.5 um gap under the data
+field, where run 23 overflowed global routing and run 24 moved cells
+out of windows and lowered the reserves of M4 and M6. The south-east
+corner, where the guides outnumber the tracks in most cells, routes.
+The guide counts above therefore find where demand grew, not where the
+router stops; the corners' demand is what the next run has to lower or
+give room: a wider gap under the field, fewer nets through the east
+corner, or reserves that let global route see the corner as full.
