@@ -91,7 +91,7 @@ The runs since the last whole sign-off run, each with its record in
 | 24 | run 23's clock-tree database through global route, with the cells moved out of windows at the completion store's top corners and 5 points less reserve on M4 and M6 | no overflow after 11 passes; after repair -148 ps setup (the pick path, spread over 140 um and 60 ps of skew between its flops) and -87 ps hold (not repaired at this stage); detailed routing not started |
 | 25 | a whole sign-off run of run 22's eco database (run 18's netlist; side branch `run25`, commit 4e6fd78) | SIGNOFF FAIL, 23 passed. lvs, routing and parasitics fail on 1,959 open nets: the nets that the eco repair had created got no guides and no wires (the eco stage's own routed report had timed them without wires). With that caveat: setup -68.8 ps on the pick (68 endpoints), hold -1.7 ps at FF (4), slew misses 15 at SS. Cause fixed in the eco stage (c618b18): guides made in the repair session, and a count of nets without wires that fails the stage |
 | 26 | the tracker's pick as trees of two-way choices (1233998, with the logic that be90ddd keeps; the same function as before, proven in CI) through global route | clock-tree stage: the pick -12.9 ps on 3 flops (run 23: -36.6 ps). Global route without overflow (22 extra passes); after repair -20.1 ps setup (TNS -0.47 ns, 68 endpoints: tracker entry state, the host W output register, the pick -2.5 ps on one flop) against run 24's -148 ps, and -36.8 ps hold on scan SI paths (the eco stage's); 14 first-stage SI pins one delay cell short; detailed routing not started |
-| 27 | detailed routing of run 26's global-route database, 14 threads | stopped in the ninth pass after 3 h 45 min with 3,786 violations (run 18: none after eight passes), each pass removing 5 to 8%. The global router's guides outnumber the tracks in 1.5 (M2) to 5.7 (M6) times as many cells as in run 18, and a second routing that stopped after four passes (5,465 violations) puts 95% of them at the completion store's two top corners, in the gap under the data field (83% at the east corner), where runs 23 and 24 met global-route overflow. The eco route now routes every net again from its guides (206f175), since routing beside kept wires stopped on DRT-1231 in every eco route tried |
+| 27 | detailed routing of run 26's global-route database (synthesis of 1233998), 14 threads, flow of 206f175 | stopped in the ninth pass after 3 h 45 min with 3,786 violations (run 18: none after eight passes), each pass removing 5 to 8%. The global router's guides outnumber the tracks in 1.5 (M2) to 5.7 (M6) times as many cells as in run 18, and a second routing that stopped after four passes (5,465 violations) puts 95% of its violations at the completion store's two top corners, in the gap under the data field (83% at the east corner), where runs 23 and 24 met global-route overflow. The eco route now routes every net again from its guides (206f175), since routing beside kept wires stopped on DRT-1231 in every eco route tried |
 
 The hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF for
 each mode, netlist, SPEF and an integration SDC per mode) are built and
