@@ -7,7 +7,7 @@ Muang-CXL Interface
 Ports
 =====
 
-The block ``muang_cxl`` has one parameter, ``TRACKER_ENTRIES`` (32, allowed 24
+The block ``muang_cxl`` has one parameter, ``TRACKER_ENTRIES`` (24, allowed 24
 to 48). All ports are single-ended and all resets are active low. Inputs are
 sampled and outputs launched on the rising edge of the clock named for them.
 The port pins are placed by edge as the Muang-CXL Target Port Specification,

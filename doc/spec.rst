@@ -43,8 +43,9 @@ cell and macro sits inside a wrapper (``cxl_sram_256x128``,
    CRC-16                 ``cxl_crc16``                              link         two register stages, shared by RX and TX
    =====================  =========================================  ===========  ====================================================
 
-``TRACKER_ENTRIES`` is 32. Any value from 24 to 48 is allowed once synthesis
-has given the area, and miss bandwidth scales with it.
+``TRACKER_ENTRIES`` is 24 by default, for the reason given in section "Cell
+estimates". Any value from 24 to 48 is allowed, and miss bandwidth scales
+with it.
 
 Normal operation
 ================
@@ -390,8 +391,11 @@ error.
 The AR, AW and W channels drive their pins straight from an output
 register, with one skid word behind it. A word leaves its FIFO whenever the
 skid word is empty, so a low ready only holds the output register and fills
-the skid word. Back-to-back bursts therefore flow at one beat per cycle
-while ready stays high.
+the skid word. Words already in a FIFO therefore leave at one per cycle while
+ready stays high. A stream of writes reaches the host at no more than 0.5 W
+beats per host cycle even with every ready high, because the tracker's
+update engine issues one write at a time and spends at least four link
+cycles on each.
 
 Completion store
 ================
@@ -671,9 +675,10 @@ first synthesis of the whole block gave 100,120 cells at 32 entries, twice
 the estimate, because the block is dominated by wide registers (receive
 buffer, both CRC pipelines, the transmit queue, the trace pipe, the host
 FIFOs and the tracker entries) and ASAP7 has no enable flop, so each loaded
-register costs a second cell. ``TRACKER_ENTRIES`` is therefore 24, the value
-nearest the plan, and the current RTL synthesises to 86,140 cells and
-30,449 µm², of which the macros take 18,162 µm² (run records 01 and 08).
+register costs a second cell. The default of ``TRACKER_ENTRIES`` is therefore
+the smallest allowed value, nearest the plan, and at it the current RTL
+synthesises to 86,140 cells and 30,449 µm², of which the macros take
+18,162 µm² (run records 01 and 08).
 Both counts lie under the ceiling of 100,000 cells.
 
 .. table:: Cells by unit
