@@ -41,7 +41,8 @@ The clock, reset and test ports are listed below.
 Flit ports
 ----------
 
-The flit ports run on ``clk_link``.
+The flit ports run on ``clk_link``. ``rx_credit`` and ``tx_credit`` pass one
+credit for each cycle in which they are high.
 
 .. table:: Flit ports
    :widths: auto
@@ -51,10 +52,10 @@ The flit ports run on ``clk_link``.
    =============  ===  =====  ==================================================================
    ``rx_flit``    in   544    flit from the emulator, valid with ``rx_valid``
    ``rx_valid``   in   1      one flit this cycle, only against a credit held by the emulator
-   ``rx_credit``  out  1      one-cycle pulse, one receive credit returned
+   ``rx_credit``  out  1      receive credits returned, one per cycle high
    ``tx_flit``    out  544    flit to the emulator, valid with ``tx_valid``
    ``tx_valid``   out  1      one flit this cycle, only against a transmit credit
-   ``tx_credit``  in   1      one-cycle pulse, one transmit credit given to the port
+   ``tx_credit``  in   1      transmit credits given to the port, one per cycle high
    =============  ===  =====  ==================================================================
 
 Trace ports
@@ -152,8 +153,9 @@ Every flit has the layout below, in both directions.
    15:0         crc           CRC-16 over bits 543:16
    ===========  ============  ==============================================================
 
-The flit types are listed below. A flit of a reserved type is checked,
-dropped and its credit returned.
+The flit types are listed below. A flit that reaches the port with a reserved
+type, or with a type that only the port sends, is checked, dropped and its
+credit returned, and none of its fields is used.
 
 .. table:: Flit types
    :widths: auto
@@ -175,8 +177,8 @@ The CRC, the sequence and acknowledgement rules, the retry rules and the
 credit loop are given in the Muang-CXL Target Port Specification, sections
 "CRC", "Sequence, acknowledgement and retry" and "Credit loop". The port
 holds at most 63 unacknowledged flits and has a receive pool of 8 credits.
-The emulator must drive a flit no earlier than the second cycle after it
-samples the credit that pays for it.
+A credit that the emulator samples at rising edge n pays for a flit that the
+port samples at edge n+2 or later.
 
 Request slots
 =============

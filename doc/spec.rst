@@ -114,8 +114,12 @@ The receiving rules apply to both ends:
   field is still used.
 * A flit with a bad CRC is dropped. If no RETRY is pending, a RETRY flit is
   sent and a RETRY becomes pending.
-* While a RETRY is pending, it is sent again every 256 link cycles at the port
-  (``RETRY_TIMEOUT``). Accepting the expected flit ends it.
+* While a RETRY is pending, the port's repeat falls due every 256 link cycles
+  from the bad flit (``RETRY_TIMEOUT``). Accepting the expected flit ends it.
+
+At the port a RETRY flit waits behind a replay and for a transmit credit. A
+RETRY already decided is sent even if the expected flit has been accepted
+since, and a RETRY not yet sent also answers a later bad flit.
 
 Note that a good flit with an unexpected number never starts a RETRY. With 64
 numbers and up to 63 flits in the window, the number alone cannot tell a
@@ -136,19 +140,23 @@ cycles on an otherwise idle link.
 Transmit holds no more than 63 unacknowledged flits and stops new responses at
 that count. With 64 in the window, an ack of N after flits N+1 to N+64 could
 mean none or all of them, and a stale RETRY then replays flits that were
-already accepted. ACK and RETRY flits are not held by the window. The port
-sends an ACK flit when it has accepted a sequenced flit and no response flit
-will carry that ack within 8 cycles.
+already accepted. ACK and RETRY flits are not held by the window. Transmit
+sends, in this priority, a replayed flit, its own RETRY, a new response and
+an ACK. The port sends an ACK flit when it has accepted a sequenced flit and
+no response flit will carry that ack within 8 cycles. While the port holds a
+transmit credit, the ack of an accepted flit leaves on ``tx_flit`` within 16
+link cycles of the flit at ``rx_flit``.
 
 Credit loop
 ===========
 
 Each direction is flow-controlled by credits, one per flit. On the receive
-side ``rx_credit`` is pulsed once per credit returned. The emulator drives the
-flit that a credit pays for in the second cycle after it samples the pulse.
-The receive pool must cover the whole loop from a credit leaving the port to
-its flit being written into the receive buffer, since the input and CRC
-registers never hold a flit under a stall and only the buffer can.
+side ``rx_credit`` is high for one cycle per credit returned. The loop below
+takes the emulator at its fastest, with a credit that it samples at rising
+edge n paying for a flit that the port samples at edge n+2. The receive pool
+must cover the whole loop from a credit leaving the port to its flit being
+written into the receive buffer, since the input and CRC registers never
+hold a flit under a stall and only the buffer can.
 
 .. table:: Receive credit loop
    :widths: auto
@@ -200,7 +208,8 @@ allocate. The memories are laid out as below.
 
 The valid and LRU bits are flops because the macro has no reset and powers up
 with any contents, and because a single-port tag macro cannot take an LRU
-update on every hit. A hit and a fill make the other way the LRU way.
+update on every hit. A hit, read or write, and a fill make the other way the
+LRU way. This includes a hit at the first lookup of a read that then waits.
 
 A hit, a fill and an invalidation are each registered first and written into
 the valid and LRU flops in the next cycle. A lookup issued in that cycle takes
@@ -308,8 +317,8 @@ is still waiting (tracker model, counterexample T-2).
 The end of a wait is seen from registered state. An event in cycle n makes
 the entry READY at the end of cycle n+1, and its lookup is issued no earlier
 than cycle n+2. When the wait ends the lookup is repeated, and only the
-repeated result decides hit or miss and any cache update, because an older
-fill or write can change the set while the request waits.
+repeated result decides hit or miss and any fill or write update, because an
+older fill or write can change the set while the request waits.
 
 Joins
 -----
