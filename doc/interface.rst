@@ -206,8 +206,9 @@ Configuration ring
 ==================
 
 A frame is six bytes on consecutive ``clk_ring`` cycles with
-``ring_in_valid`` high. Bytes with ``ring_in_valid`` low are idle. Every byte
-leaves on ``ring_out_data`` one ring cycle after it arrives.
+``ring_in_valid`` high. Bytes with ``ring_in_valid`` low are idle, and frames
+may follow each other with no idle byte. Every byte leaves on
+``ring_out_data`` one ring cycle after it arrives.
 
 .. table:: Ring frame
    :widths: auto
@@ -230,24 +231,25 @@ with done 1 passes unchanged.
 .. table:: Ring registers
    :widths: auto
 
-   =======  ==================  ======  =====  =================================================
+   =======  ==================  ======  =====  ======================================================
    Address  Name                Access  Reset  Content
-   =======  ==================  ======  =====  =================================================
-   0x00     WINDOW_BASE_LO      RW      0      host window base 31:0
+   =======  ==================  ======  =====  ======================================================
+   0x00     WINDOW_BASE_LO      RW      0      host window base 31:0, bits 5:0 must be written as 0
    0x01     WINDOW_BASE_HI      RW      0      host window base 63:32, write starts the transfer
    0x02     CRC_ERRORS          RO      0      received flits with a bad CRC, saturating
-   0x03     REPLAYS             RO      0      RETRY flits received and served
+   0x03     REPLAYS             RO      0      good RETRY flits received, saturating
    others                       RO      0      reads 0, writes ignored
-   =======  ==================  ======  =====  =================================================
+   =======  ==================  ======  =====  ======================================================
 
 WINDOW_BASE_LO must be written before WINDOW_BASE_HI. The link domain takes
-the new base through a handshake after the write of WINDOW_BASE_HI, and a
-request matched after that handshake completes uses it. A request matched
-before it uses the old base. Software must change the base only while no
-request is outstanding. A link reset clears the link copy of the base to 0,
-and the base must then be written again. The counters are copied from the
-link domain into the ring domain continuously through a handshake, so a read
-returns a count at most 10 ring cycles old.
+the new base through a handshake after the write of WINDOW_BASE_HI. A request
+that reaches ``rx_flit`` after the last byte of the WINDOW_BASE_HI frame has
+left on ``ring_out_data`` uses the new base. Software must change the base
+only while no request is outstanding. A link reset clears the link copy of
+the base to 0, and the base must then be written again. A WINDOW_BASE_HI
+write whose handshake spans a link reset may or may not take effect. The
+counters are copied from the link domain into the ring domain continuously
+through a handshake, so a read returns a count at most 10 ring cycles old.
 
 AXI behaviour
 =============
@@ -377,19 +379,27 @@ front of it takes or offers a transfer, from the moment the reset is asserted.
    ``rst_link_n``  ``rx_credit``, ``tx_valid`` and ``trace_out_valid`` are low. A flit on
                    ``rx_flit`` is lost. The host side finishes every issued burst, holds
                    issued VALIDs until accepted and takes and discards R and B. The link side
-                   stays in reset until the host side has drained. The emulator's link end
-                   is reset by the same reset and restarts with no credit and sequence 0.
-                   The port then gives 8 ``rx_credit`` pulses, holds no transmit credit,
-                   expects sequence 0 and sends ack 63.
+                   stays in reset until the host side has drained. The trace pipe leaves
+                   reset through its own synchroniser, without waiting for the host side to
+                   drain. The emulator's link end is reset by the same reset and restarts
+                   with no credit and sequence 0. The port then returns 8 credits on
+                   ``rx_credit``, holds no transmit credit, expects sequence 0 and sends
+                   ack 63. The emulator must give transmit credits only from the first
+                   cycle in which ``rx_credit`` is high, because earlier ones may be lost.
    ``rst_host_n``  Every AXI VALID and READY output is low. Entries waiting on the host end
                    with RD_ERR or WR_ERR, misses while the host side is down end with
-                   RD_ERR, and hits are served as usual.
+                   RD_ERR, and hits are served as usual. ``rst_host_n`` is also the ARESETn
+                   of the AXI slave, which is reset with it and answers no burst issued
+                   before it.
    ``rst_ring_n``  ``ring_out_valid`` is low and frames are lost. Registers return to their
                    reset values. The link domain keeps its window base until the next write
                    of WINDOW_BASE_HI. The first frame byte may arrive on the third ring
                    edge after the release.
    ==============  ==========================================================================
 
-After each reset the valid and LRU bits are clear, so the first read misses
-whatever the macros hold. A request in the first cycle after the link side
-is ready is taken normally once a credit has been granted.
+After a link reset the valid and LRU bits are clear, so the first read misses
+whatever the macros hold. A host or ring reset keeps the cache. CRC_ERRORS and
+REPLAYS count in the link domain. A link reset clears them, and a ring reset
+clears only their ring copy, which shows the count again within 10 ring
+cycles of the release. A request in the first cycle after the link side is
+ready is taken normally once a credit has been granted.

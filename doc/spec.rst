@@ -202,7 +202,7 @@ allocate. The memories are laid out as below.
    ======================  =====  ===========================================================
    fakeram_256x128         8      way w, slice s holds bytes 16s to 16s+15 of each line, by set
    fakeram_256x64          1      one row per set, tag of way 0 in bits 25:0, way 1 in 57:32
-   valid flops             512    one per set and way, cleared by reset
+   valid flops             512    one per set and way, cleared by a link reset
    LRU flops               256    one per set, names the way to replace next
    ======================  =====  ===========================================================
 
@@ -432,8 +432,8 @@ with one ring cycle of latency per byte. A frame addressed to this node (hop
 0) reads or writes a register and is marked done. The window base crosses to
 the link domain through a request and acknowledge handshake with held data,
 after each write of WINDOW_BASE_HI. The counters cross back through a
-handshake when read. The frame and the registers are given in the Muang-CXL
-Interface, section "Configuration ring".
+handshake that repeats continuously. The frame and the registers are given
+in the Muang-CXL Interface, section "Configuration ring".
 
 Floorplan
 =========
@@ -588,7 +588,9 @@ every burst already issued, holds each issued VALID until it is accepted,
 and accepts and discards the outstanding R and B beats. It then restarts its
 FIFO pointers and reports that it has drained through a synchroniser
 (``link_ready``). The link logic (tracker, receive, transmit and the link
-side of the FIFOs) stays in reset, with no ``rx_credit``, until then.
+side of the FIFOs) stays in reset, with no ``rx_credit``, until then. The
+trace pipe takes its reset from the synchroniser that gates the handshake
+outputs, so it leaves reset without waiting for the host side to drain.
 ``rst_link_n`` also resets the emulator's link end, which restarts with no
 credit and sequence 0. The port then grants its pool with 8 ``rx_credit``
 pulses. A flit that arrives while the link logic is in reset is lost. The
