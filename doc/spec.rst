@@ -43,8 +43,9 @@ cell and macro sits inside a wrapper (``cxl_sram_256x128``,
    CRC-16                 ``cxl_crc16``                              link         two register stages, shared by RX and TX
    =====================  =========================================  ===========  ====================================================
 
-``TRACKER_ENTRIES`` is 32. Any value from 24 to 48 is allowed once synthesis
-has given the area, and miss bandwidth scales with it.
+``TRACKER_ENTRIES`` is 24 by default, for the reason given in section "Cell
+estimates". Any value from 24 to 48 is allowed, and miss bandwidth scales
+with it.
 
 Normal operation
 ================
@@ -113,8 +114,12 @@ The receiving rules apply to both ends:
   field is still used.
 * A flit with a bad CRC is dropped. If no RETRY is pending, a RETRY flit is
   sent and a RETRY becomes pending.
-* While a RETRY is pending, it is sent again every 256 link cycles at the port
-  (``RETRY_TIMEOUT``). Accepting the expected flit ends it.
+* While a RETRY is pending, the port's repeat falls due every 256 link cycles
+  from the bad flit (``RETRY_TIMEOUT``). Accepting the expected flit ends it.
+
+At the port a RETRY flit waits behind a replay and for a transmit credit. A
+RETRY already decided is sent even if the expected flit has been accepted
+since, and a RETRY not yet sent also answers a later bad flit.
 
 Note that a good flit with an unexpected number never starts a RETRY. With 64
 numbers and up to 63 flits in the window, the number alone cannot tell a
@@ -135,19 +140,23 @@ cycles on an otherwise idle link.
 Transmit holds no more than 63 unacknowledged flits and stops new responses at
 that count. With 64 in the window, an ack of N after flits N+1 to N+64 could
 mean none or all of them, and a stale RETRY then replays flits that were
-already accepted. ACK and RETRY flits are not held by the window. The port
-sends an ACK flit when it has accepted a sequenced flit and no response flit
-will carry that ack within 8 cycles.
+already accepted. ACK and RETRY flits are not held by the window. Transmit
+sends, in this priority, a replayed flit, its own RETRY, a new response and
+an ACK. The port sends an ACK flit when it has accepted a sequenced flit and
+no response flit will carry that ack within 8 cycles. While the port holds a
+transmit credit, the ack of an accepted flit leaves on ``tx_flit`` within 16
+link cycles of the flit at ``rx_flit``.
 
 Credit loop
 ===========
 
 Each direction is flow-controlled by credits, one per flit. On the receive
-side ``rx_credit`` is pulsed once per credit returned. The emulator drives the
-flit that a credit pays for in the second cycle after it samples the pulse.
-The receive pool must cover the whole loop from a credit leaving the port to
-its flit being written into the receive buffer, since the input and CRC
-registers never hold a flit under a stall and only the buffer can.
+side ``rx_credit`` is high for one cycle per credit returned. The loop below
+takes the emulator at its fastest, with a credit that it samples at rising
+edge n paying for a flit that the port samples at edge n+2. The receive pool
+must cover the whole loop from a credit leaving the port to its flit being
+written into the receive buffer, since the input and CRC registers never
+hold a flit under a stall and only the buffer can.
 
 .. table:: Receive credit loop
    :widths: auto
@@ -193,13 +202,14 @@ allocate. The memories are laid out as below.
    ======================  =====  ===========================================================
    fakeram_256x128         8      way w, slice s holds bytes 16s to 16s+15 of each line, by set
    fakeram_256x64          1      one row per set, tag of way 0 in bits 25:0, way 1 in 57:32
-   valid flops             512    one per set and way, cleared by reset
+   valid flops             512    one per set and way, cleared by a link reset
    LRU flops               256    one per set, names the way to replace next
    ======================  =====  ===========================================================
 
 The valid and LRU bits are flops because the macro has no reset and powers up
 with any contents, and because a single-port tag macro cannot take an LRU
-update on every hit. A hit and a fill make the other way the LRU way.
+update on every hit. A hit, read or write, and a fill make the other way the
+LRU way. This includes a hit at the first lookup of a read that then waits.
 
 A hit, a fill and an invalidation are each registered first and written into
 the valid and LRU flops in the next cycle. A lookup issued in that cycle takes
@@ -307,8 +317,8 @@ is still waiting (tracker model, counterexample T-2).
 The end of a wait is seen from registered state. An event in cycle n makes
 the entry READY at the end of cycle n+1, and its lookup is issued no earlier
 than cycle n+2. When the wait ends the lookup is repeated, and only the
-repeated result decides hit or miss and any cache update, because an older
-fill or write can change the set while the request waits.
+repeated result decides hit or miss and any fill or write update, because an
+older fill or write can change the set while the request waits.
 
 Joins
 -----
@@ -390,8 +400,11 @@ error.
 The AR, AW and W channels drive their pins straight from an output
 register, with one skid word behind it. A word leaves its FIFO whenever the
 skid word is empty, so a low ready only holds the output register and fills
-the skid word. Back-to-back bursts therefore flow at one beat per cycle
-while ready stays high.
+the skid word. Words already in a FIFO therefore leave at one per cycle while
+ready stays high. A stream of writes reaches the host at no more than 0.5 W
+beats per host cycle even with every ready high, because the tracker's
+update engine issues one write at a time and spends at least four link
+cycles on each.
 
 Completion store
 ================
@@ -419,8 +432,8 @@ with one ring cycle of latency per byte. A frame addressed to this node (hop
 0) reads or writes a register and is marked done. The window base crosses to
 the link domain through a request and acknowledge handshake with held data,
 after each write of WINDOW_BASE_HI. The counters cross back through a
-handshake when read. The frame and the registers are given in the Muang-CXL
-Interface, section "Configuration ring".
+handshake that repeats continuously. The frame and the registers are given
+in the Muang-CXL Interface, section "Configuration ring".
 
 Floorplan
 =========
@@ -575,7 +588,9 @@ every burst already issued, holds each issued VALID until it is accepted,
 and accepts and discards the outstanding R and B beats. It then restarts its
 FIFO pointers and reports that it has drained through a synchroniser
 (``link_ready``). The link logic (tracker, receive, transmit and the link
-side of the FIFOs) stays in reset, with no ``rx_credit``, until then.
+side of the FIFOs) stays in reset, with no ``rx_credit``, until then. The
+trace pipe takes its reset from the synchroniser that gates the handshake
+outputs, so it leaves reset without waiting for the host side to drain.
 ``rst_link_n`` also resets the emulator's link end, which restarts with no
 credit and sequence 0. The port then grants its pool with 8 ``rx_credit``
 pulses. A flit that arrives while the link logic is in reset is lost. The
@@ -671,9 +686,10 @@ first synthesis of the whole block gave 100,120 cells at 32 entries, twice
 the estimate, because the block is dominated by wide registers (receive
 buffer, both CRC pipelines, the transmit queue, the trace pipe, the host
 FIFOs and the tracker entries) and ASAP7 has no enable flop, so each loaded
-register costs a second cell. ``TRACKER_ENTRIES`` is therefore 24, the value
-nearest the plan, and the current RTL synthesises to 86,140 cells and
-30,449 µm², of which the macros take 18,162 µm² (run records 01 and 08).
+register costs a second cell. The default of ``TRACKER_ENTRIES`` is therefore
+the smallest allowed value, nearest the plan, and at it the current RTL
+synthesises to 86,140 cells and 30,449 µm², of which the macros take
+18,162 µm² (run records 01 and 08).
 Both counts lie under the ceiling of 100,000 cells.
 
 .. table:: Cells by unit
