@@ -131,7 +131,14 @@ place_macro -macro_name [dict get $retry_macros high] \
 # the AXI registers. Both macros have their pins east, towards the host read
 # path that writes them: with the east macro facing the channel, about 770
 # nets crossed it on M6 and overflowed global routing (run 12).
-set store_left [snap [expr {($core_left + $core_right - $ram_pair_width) / 2}] $site_width]
+#
+# Centred, the pair is exactly as wide as the opening in the middle of the
+# data field, so each of its top corners met a data macro's bottom corner
+# across the 11.5 um gap, and the router could not finish at the east one
+# (run 27). Moved 21.6 um west, the east pin edge stands under the opening
+# and the west corner under a way pair's channel.
+set store_shift 21.6
+set store_left [snap [expr {($core_left + $core_right - $ram_pair_width) / 2 - $store_shift}] $site_width]
 set store_bottom [snap_up [expr {$core_bottom + 7.5}] $macro_pitch]
 
 place_macro -macro_name [dict get $store_macros 0] \

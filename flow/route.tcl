@@ -13,19 +13,16 @@ read_flow_sdc
 # ----------------------------------------------------------------------------
 
 # Pin access crowds M2, so it keeps the most spare capacity. The macros
-# block M1 to M4, which leaves M6 as the only horizontal layer over them,
-# and its overflow gathered there (over the completion store), so the upper
-# horizontal layers keep little in reserve. Run 23's netlist, with the
-# corner windows below cleared, still left 34 overflow after 15 passes,
-# every one horizontal and one or two tracks over, in 30 gcells at macro
-# edges (the east store's pin edge, the retry pair's pin edge, the gap over
-# the data field) on M4 (14), M6 (14) and M2 (5); M4 and M6 therefore keep
-# 5 points less in reserve than in run 18 (0.15 and 0.05 there).
+# block M1 to M4, which leaves M6 as the only horizontal layer over them.
+# With less in reserve on M4 and M6, global route finished where the
+# detailed router then met more wires than fit (run 27); with the
+# completion store off the field's corners these reserves route globally
+# with little overflow (run 28).
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.00
+set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
 
 # ----------------------------------------------------------------------------
