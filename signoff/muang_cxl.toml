@@ -216,14 +216,17 @@ reason = "request and acknowledge levels of the ring handshakes, and the host si
 [[crossing]]
 scheme = "reset"
 from   = ["u_host_port.holding", "u_host_reset.sync_n", "u_link_port_reset.sync_n"]
+to     = ["u_host_port.u_host_reset_link.meta_n", "u_host_port.u_host_reset_link.sync_n",
+          "u_host_port.u_link_reset_host.meta_n", "u_host_port.u_link_reset_host.sync_n"]
 modes  = ["func"]
-reason = "each domain's reset reaches the other domain's FIFO ends through a cxl_reset_sync there"
+reason = "each domain's reset reaches the other domain only at a cxl_reset_sync there, whose output clears that domain's FIFO ends"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_host_port.holding"]
+to     = ["u_host_port.u_host_reset_link.meta_n", "u_host_port.u_host_reset_link.sync_n"]
 modes  = ["shift", "capture"]
-reason = "in test mode every reset synchroniser is bypassed, and the reset state is set by the tester and held through each capture"
+reason = "in test mode every reset synchroniser is bypassed, so the host side's holding state passes its link-side synchroniser, and the tester sets it and holds it through each capture"
 
 [[crossing]]
 scheme = "qualified"
