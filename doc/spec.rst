@@ -542,6 +542,14 @@ output (``rx_credit``, ``tx_valid``, AXI valid and ready, ``ring_out_valid``,
 asserts at once, so no port takes a transfer from the moment its logic is in
 reset.
 
+The reset of one fast domain reaches the other through a ``cxl_reset_sync``
+in the other domain, which asserts at once, and then a ``cxl_sync``. Only the
+level out of that ``cxl_sync`` is used there, as data (``host_down`` in the
+tracker, the drain state of the host side) and to clear the FIFO ends. Each
+side clears its own FIFO ends one edge after its own reset asserts (from
+``link_ready`` and the host side's holding state), so the other side has
+stopped using the FIFOs before the cleared pointers can reach it.
+
 Minimum length
 --------------
 
@@ -558,14 +566,14 @@ reset must clear a half-done handshake with the link domain.
    Assertion at any phase, first ring edge                     10 ns
    Ring request flop cleared, link side drops its acknowledge  3 ns
    Acknowledge through the two-flop ring synchroniser          20 ns
-   Link and host side reset synchronisers and FIFO pointers    3 ns
-   Sum                                                         36 ns
+   Link and host side synchronisers and FIFO ends              4 ns
+   Sum                                                         37 ns
    Minimum, rounded up to whole ring cycles with one spare     50 ns
    ==========================================================  ======
 
 The same 50 ns is 50 cycles of ``clk_link`` or ``clk_host``, which covers
 each fast domain's own two-flop synchroniser, every pipeline stage and the
-other fast domain's reset synchroniser at the FIFOs with wide margin.
+other fast domain's reset synchroniser and ``cxl_sync`` with wide margin.
 
 A reset of one domain alone
 ---------------------------

@@ -73,23 +73,36 @@ module cxl_host_port (
     // Reset coupling
     // ------------------------------------------------------------------------
 
+    logic link_reset_host_n;
     logic link_up_host;
     logic draining;
     logic holding;
     logic drained;
     logic drain_idle;
     logic running;
+    logic host_reset_link_n;
     logic host_up;
     logic drained_link;
     logic link_fifo_reset_n;
     logic host_fifo_reset_n;
     // verilator lint_on SYNCASYNCNET
 
+    // The other side's reset is used only through a cxl_sync behind its
+    // reset synchroniser. Each side clears its own FIFO ends one edge after
+    // its reset asserts (holding, link_ready), so the other side has stopped
+    // using the FIFOs before the cleared pointers can reach it.
     cxl_reset_sync u_link_reset_host (
         .clk       (clk_host),
         .rst_in_n  (rst_link_n),
         .test_mode (test_mode),
-        .rst_out_n (link_up_host)
+        .rst_out_n (link_reset_host_n)
+    );
+
+    cxl_sync u_link_up_sync (
+        .clk   (clk_host),
+        .rst_n (rst_host_n),
+        .d     (link_reset_host_n),
+        .q     (link_up_host)
     );
 
     // A link reset alone lets the issued bursts finish (draining), then holds
@@ -114,14 +127,22 @@ module cxl_host_port (
         end
     end
 
-    assign running           = ~draining & ~holding;
-    assign host_fifo_reset_n = rst_host_n & ~holding;
+    // Loads stop in the cycle the link reset is seen, one before draining
+    assign running           = ~draining & ~holding & link_up_host;
+    assign host_fifo_reset_n = ~holding;
 
     cxl_reset_sync u_host_reset_link (
         .clk       (clk_link),
-        .rst_in_n  (host_fifo_reset_n),
+        .rst_in_n  (rst_host_n & ~holding),
         .test_mode (test_mode),
-        .rst_out_n (host_up)
+        .rst_out_n (host_reset_link_n)
+    );
+
+    cxl_sync u_host_up_sync (
+        .clk   (clk_link),
+        .rst_n (rst_link_n),
+        .d     (host_reset_link_n),
+        .q     (host_up)
     );
 
     cxl_sync u_drained_sync (
@@ -142,7 +163,7 @@ module cxl_host_port (
     end
 
     assign host_down         = ~host_up;
-    assign link_fifo_reset_n = rst_link_n & link_ready & host_up;
+    assign link_fifo_reset_n = link_ready & host_up;
 
     // ------------------------------------------------------------------------
     // Link side requests

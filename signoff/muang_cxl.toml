@@ -204,8 +204,8 @@ from   = ["u_host_port.u_ar_fifo.write_gray", "u_host_port.u_ar_fifo.read_gray",
           "u_host_port.u_r_fifo.write_gray", "u_host_port.u_r_fifo.read_gray",
           "u_host_port.u_b_fifo.write_gray", "u_host_port.u_b_fifo.read_gray",
           "u_host_port.u_*_fifo.*_binary[3]"]
-gated_by = ["u_host_port.holding", "u_host_port.link_ready"]
-reason = "Gray-coded FIFO pointers through cxl_sync; synthesis shares each pointer's top bit between its binary and Gray registers, and the link end is also cleared by link_ready, in test mode by the host side's holding state"
+gated_by = ["u_host_port.holding", "u_host_port.link_ready", "u_host_port.u_host_up_sync.q"]
+reason = "Gray-coded FIFO pointers through cxl_sync; synthesis shares each pointer's top bit between its binary and Gray registers, the host end is cleared by the host side's holding state, and the link end by link_ready and the synchronised host_up level"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -219,14 +219,15 @@ from   = ["u_host_port.holding", "u_host_reset.sync_n", "u_link_port_reset.sync_
 to     = ["u_host_port.u_host_reset_link.meta_n", "u_host_port.u_host_reset_link.sync_n",
           "u_host_port.u_link_reset_host.meta_n", "u_host_port.u_link_reset_host.sync_n"]
 modes  = ["func"]
-reason = "each domain's reset reaches the other domain only at a cxl_reset_sync there, whose output clears that domain's FIFO ends"
+reason = "each domain's reset reaches the other domain only at a cxl_reset_sync there, whose output is used only through the cxl_sync behind it"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_host_port.holding"]
-to     = ["u_host_port.u_host_reset_link.meta_n", "u_host_port.u_host_reset_link.sync_n"]
+to     = ["u_host_port.u_host_reset_link.meta_n", "u_host_port.u_host_reset_link.sync_n",
+          "u_host_port.u_host_up_sync.meta"]
 modes  = ["shift", "capture"]
-reason = "in test mode every reset synchroniser is bypassed, so the host side's holding state passes its link-side synchroniser, and the tester sets it and holds it through each capture"
+reason = "in test mode every reset synchroniser is bypassed, so the host side's holding state passes its link-side reset synchroniser to the cxl_sync behind it, and the tester sets it and holds it through each capture"
 
 [[crossing]]
 scheme = "qualified"
