@@ -241,7 +241,9 @@ with done 1 passes unchanged.
 WINDOW_BASE_LO must be written before WINDOW_BASE_HI. The link domain takes
 the new base through a handshake after the write of WINDOW_BASE_HI, and a
 request matched after that handshake completes uses it. A request matched
-before it uses the old base. Software must change the base only while no
+before it uses the old base. The line cache is emptied in the link cycle in
+which the base is taken, even an unchanged one, so the first read of each
+line after it goes to the host. Software must change the base only while no
 request is outstanding. A link reset clears the link copy of the base to 0,
 and the base must then be written again. The counters are copied from the
 link domain into the ring domain continuously through a handshake, so a read

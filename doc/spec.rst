@@ -193,7 +193,7 @@ allocate. The memories are laid out as below.
    ======================  =====  ===========================================================
    fakeram_256x128         8      way w, slice s holds bytes 16s to 16s+15 of each line, by set
    fakeram_256x64          1      one row per set, tag of way 0 in bits 25:0, way 1 in 57:32
-   valid flops             512    one per set and way, cleared by reset
+   valid flops             512    one per set and way, cleared by reset and a new base
    LRU flops               256    one per set, names the way to replace next
    ======================  =====  ===========================================================
 
@@ -205,6 +205,11 @@ A hit, a fill and an invalidation are each registered first and written into
 the valid and LRU flops in the next cycle. A lookup issued in that cycle takes
 the registered update through a bypass, so it sees the bits exactly as if
 they had been written at once.
+
+The cache is tagged by line address alone, so every valid and LRU bit is
+cleared in the link cycle in which the window base is loaded, ahead of any
+update due in that cycle. A lookup issued in that cycle already sees the
+cache empty.
 
 A fill takes, in this order, an invalid way that no entry holds, the LRU way
 if it is not held, or the other way if it is not held. When both ways are

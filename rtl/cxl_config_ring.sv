@@ -14,6 +14,7 @@ module cxl_config_ring (
     output logic        ring_out_valid,
 
     output logic [63:0] window_base,
+    output logic        window_load,
     input  logic        crc_error_pulse,
     input  logic        replay_pulse
 );
@@ -198,13 +199,15 @@ module cxl_config_ring (
         end
     end
 
+    assign window_load = window_request_link & ~window_ack;
+
     // A link reset clears the copy, so traffic after it never uses a stale or
     // random base. A ring reset alone keeps it.
     always_ff @(posedge clk_link) begin
         if (!rst_link_n) begin
             window_base <= '0;
         end
-        else if (window_request_link && !window_ack) begin
+        else if (window_load) begin
             window_base <= {window_hi, window_lo};
         end
     end

@@ -27,7 +27,9 @@ module cxl_line_cache (
 
     input  logic         invalidate_valid,
     input  logic [7:0]   invalidate_set,
-    input  logic         invalidate_way
+    input  logic         invalidate_way,
+
+    input  logic         flush = 1'b0
 );
 
     // ------------------------------------------------------------------------
@@ -92,6 +94,10 @@ module cxl_line_cache (
         end
         if (clear_valid_q && (clear_set_q == probe_line[7:0])) begin
             probe_valid_bits[clear_way_q] = 1'b0;
+        end
+        if (flush) begin
+            probe_valid_bits = 2'b00;
+            probe_lru        = 1'b0;
         end
     end
 
@@ -196,8 +202,9 @@ module cxl_line_cache (
         clear_way_q <= invalidate_way;
     end
 
+    // A flush empties the cache at once, ahead of any update due in its cycle
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || flush) begin
             valid_way0_q <= '0;
             valid_way1_q <= '0;
             lru_q        <= '0;

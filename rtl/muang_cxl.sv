@@ -188,6 +188,7 @@ module muang_cxl #(
     logic         wr_rsp_error;
     logic         host_down;
     logic [63:0]  window_base;
+    logic         window_load;
 
     // ------------------------------------------------------------------------
     // Flit receive
@@ -351,6 +352,7 @@ module muang_cxl #(
         .ring_out_data   (ring_out_data),
         .ring_out_valid  (ring_out_valid),
         .window_base     (window_base),
+        .window_load     (window_load),
         .crc_error_pulse (crc_error_pulse),
         .replay_pulse    (replay_pulse)
     );
