@@ -244,7 +244,9 @@ with done 1 passes unchanged.
 WINDOW_BASE_LO must be written before WINDOW_BASE_HI. The link domain takes
 the new base through a handshake after the write of WINDOW_BASE_HI. A request
 that reaches ``rx_flit`` after the last byte of the WINDOW_BASE_HI frame has
-left on ``ring_out_data`` uses the new base. Software must change the base
+left on ``ring_out_data`` uses the new base. The line cache is emptied in the
+link cycle in which the base is taken, even an unchanged one, so the first
+read of each line after it goes to the host. Software must change the base
 only while no request is outstanding. A link reset clears the link copy of
 the base to 0, and the base must then be written again. A WINDOW_BASE_HI
 write whose handshake spans a link reset may or may not take effect. The

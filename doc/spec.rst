@@ -202,7 +202,7 @@ allocate. The memories are laid out as below.
    ======================  =====  ===========================================================
    fakeram_256x128         8      way w, slice s holds bytes 16s to 16s+15 of each line, by set
    fakeram_256x64          1      one row per set, tag of way 0 in bits 25:0, way 1 in 57:32
-   valid flops             512    one per set and way, cleared by a link reset
+   valid flops             512    one per set and way, cleared by a link reset and a new base
    LRU flops               256    one per set, names the way to replace next
    ======================  =====  ===========================================================
 
@@ -215,6 +215,11 @@ A hit, a fill and an invalidation are each registered first and written into
 the valid and LRU flops in the next cycle. A lookup issued in that cycle takes
 the registered update through a bypass, so it sees the bits exactly as if
 they had been written at once.
+
+The cache is tagged by line address alone, so every valid and LRU bit is
+cleared in the link cycle in which the window base is loaded, ahead of any
+update due in that cycle. A lookup issued in that cycle already sees the
+cache empty.
 
 A fill takes, in this order, an invalid way that no entry holds, the LRU way
 if it is not held, or the other way if it is not held. When both ways are
@@ -555,6 +560,14 @@ output (``rx_credit``, ``tx_valid``, AXI valid and ready, ``ring_out_valid``,
 asserts at once, so no port takes a transfer from the moment its logic is in
 reset.
 
+The reset of one fast domain reaches the other through a ``cxl_reset_sync``
+in the other domain, which asserts at once, and then a ``cxl_sync``. Only the
+level out of that ``cxl_sync`` is used there, as data (``host_down`` in the
+tracker, the drain state of the host side) and to clear the FIFO ends. Each
+side clears its own FIFO ends one edge after its own reset asserts (from
+``link_ready`` and the host side's holding state), so the other side has
+stopped using the FIFOs before the cleared pointers can reach it.
+
 Minimum length
 --------------
 
@@ -571,14 +584,14 @@ reset must clear a half-done handshake with the link domain.
    Assertion at any phase, first ring edge                     10 ns
    Ring request flop cleared, link side drops its acknowledge  3 ns
    Acknowledge through the two-flop ring synchroniser          20 ns
-   Link and host side reset synchronisers and FIFO pointers    3 ns
-   Sum                                                         36 ns
+   Link and host side synchronisers and FIFO ends              4 ns
+   Sum                                                         37 ns
    Minimum, rounded up to whole ring cycles with one spare     50 ns
    ==========================================================  ======
 
 The same 50 ns is 50 cycles of ``clk_link`` or ``clk_host``, which covers
 each fast domain's own two-flop synchroniser, every pipeline stage and the
-other fast domain's reset synchroniser at the FIFOs with wide margin.
+other fast domain's reset synchroniser and ``cxl_sync`` with wide margin.
 
 A reset of one domain alone
 ---------------------------
