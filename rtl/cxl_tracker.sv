@@ -987,7 +987,7 @@ module cxl_tracker #(
     // engine_start at its start.
     //
     // The oldest candidate is found by trees of two-way choices
-    // (cxl_oldest_pick) that carry each entry's line, previous index and
+    // (first_pick) that carry each entry's line, previous index and
     // write flag up with the choice, level by level. A one-hot pick followed
     // by a 32-way AND-OR select of the same data missed setup at SS (run
     // 18's sign-off report, u_tracker.release_q to pick_line_q, -0.063 ns on
@@ -1000,10 +1000,9 @@ module cxl_tracker #(
     // wires: 318 ps into pick_line_q, against 387 ps so).
     localparam int PW = 34 + IW + 1;
 
-    // The pick trees below are written out for five index bits: 17 to 32
-    // entries, the missing ones never candidates
-    if (N > 32 || N <= 16) begin : g_pick_size
-        $error("tracker: the pick is written for 17 to 32 entries, not %0d", N);
+    // Allowed sizes
+    if (N < 24 || N > 48) begin : g_size
+        $error("tracker: TRACKER_ENTRIES must be 24 to 48, not %0d", N);
     end
 
     // The oldest-first pick: the lowest-index candidate at or after the
@@ -1027,29 +1026,23 @@ module cxl_tracker #(
         return {lower_valid | upper_valid, index, data};
     endfunction
 
+    // The tree has 2**IW leaves and IW levels, and the leaves past the last
+    // entry are never candidates. Node j has the children 2j and 2j+1, and
+    // entry i is the leaf LEAVES+i.
+    localparam int LEAVES = 1 << IW;
+
     function automatic pick_t first_pick(input logic [N-1:0] valid, input logic [N-1:0][PW-1:0] data);
-        pick_t [31:0] level0;
-        pick_t [15:0] level1;
-        pick_t [7:0]  level2;
-        pick_t [3:0]  level3;
-        pick_t [1:0]  level4;
-        level0 = '0;
+        pick_t [2*LEAVES-1:1] node;
+        node = '0;
         for (int i = 0; i < N; i++) begin
-            level0[i] = {valid[i], index_t'(0), data[i]};
+            node[LEAVES+i] = {valid[i], index_t'(0), data[i]};
         end
-        for (int j = 0; j < 16; j++) begin
-            level1[j] = pick_pair(level0[2*j], level0[2*j+1], 0);
+        for (int level = 0; level < IW; level++) begin
+            for (int j = LEAVES >> (level + 1); j < (LEAVES >> level); j++) begin
+                node[j] = pick_pair(node[2*j], node[2*j+1], level);
+            end
         end
-        for (int j = 0; j < 8; j++) begin
-            level2[j] = pick_pair(level1[2*j], level1[2*j+1], 1);
-        end
-        for (int j = 0; j < 4; j++) begin
-            level3[j] = pick_pair(level2[2*j], level2[2*j+1], 2);
-        end
-        for (int j = 0; j < 2; j++) begin
-            level4[j] = pick_pair(level3[2*j], level3[2*j+1], 3);
-        end
-        return pick_pair(level4[0], level4[1], 4);
+        return node[1];
     endfunction
 
     function automatic logic [IW+PW-1:0] oldest_pick(input logic [N-1:0] candidates,
