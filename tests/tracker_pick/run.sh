@@ -4,10 +4,11 @@
 # ============================================================================
 # Proves with Yosys (equiv_make, equiv_simple -seq 2, equiv_induct), at the
 # size that the top gives the tracker, that rtl/cxl_tracker.sv has the same
-# outputs and registers as the reference in
-# tests/cases/tracker_pick (the tracker of commit 50654b5, one-hot pick and
-# AND-OR select), with the other RTL files as they stand. It must then fail
-# on a bad copy of the tracker whose tree prefers the upper half's data.
+# outputs and registers as the reference in tests/cases/tracker_pick (the
+# tracker of commit 50654b5, one-hot pick and AND-OR select, with the
+# tracker's later wait hold), with the other RTL files as they stand. It
+# must then fail on a bad copy of the tracker whose tree prefers the upper
+# half's data.
 # Every proof that is not complete counts as a failure.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)

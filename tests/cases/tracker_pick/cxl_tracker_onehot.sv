@@ -1,6 +1,8 @@
 // Reference for tests/tracker_pick: the tracker as of commit 50654b5, whose
 // pick is a one-hot oldest-first pick followed by a 32-way AND-OR select.
-// Copied from that commit's rtl/cxl_tracker.sv; only this header is new.
+// Copied from that commit's rtl/cxl_tracker.sv. Since then only this header
+// and the tracker's later hold of a read's match-cycle lookup behind an
+// older entry of its line in WAIT (young_waiting) have been added.
 // ============================================================================
 // cxl_tracker.sv  --  request tracker, ordering and release
 // ============================================================================
@@ -234,6 +236,7 @@ module cxl_tracker #(
         end
     end
 
+    logic [N-1:0]  wait_vec;
     logic [N-1:0]  lookup_vec;
     logic [N-1:0]  engine_work_vec;
     logic [N-1:0]  released_vec;
@@ -244,6 +247,7 @@ module cxl_tracker #(
 
     always_comb begin
         for (int i = 0; i < N; i++) begin
+            wait_vec[i]        = entry_valid_q[i] & (entry_phase_q[i] == PH_WAIT);
             lookup_vec[i]      = entry_valid_q[i] & (entry_phase_q[i] == PH_LOOKUP);
             engine_work_vec[i] = entry_valid_q[i] & ((entry_phase_q[i] == PH_FILL)
                                                    | (entry_phase_q[i] == PH_WRITE_ISSUE));
@@ -388,6 +392,7 @@ module cxl_tracker #(
     logic          young_released;
     logic          young_write_done;
     logic          young_write_wait;
+    logic          young_waiting;
     logic          new_wait_raw;
     logic          new_prev_live;
     logic [3:0]    new_phase;
@@ -440,6 +445,7 @@ module cxl_tracker #(
     assign young_released   = |(youngest_hit & released_vec);
     assign young_write_done = |(youngest_hit & write_done_vec);
     assign young_write_wait = |(youngest_hit & write_wait_vec);
+    assign young_waiting    = |(youngest_hit & wait_vec);
 
     // A read waits on the youngest older write of its line until that
     // write has ended. An older read that still waits names the same write.
@@ -525,7 +531,14 @@ module cxl_tracker #(
     assign pick_probe     = pick_valid_q & ~pick_engine_q & ~fill_reserved;
     assign new_probe_ok   = ~fill_reserved & ~engine_start & ~(|lookup_vec);
     assign new_probe      = alloc & ~in_write_q & new_probe_ok;
-    assign new_read_probe = new_probe & ~new_wait_raw;
+
+    // A read does not take its match-cycle lookup while the youngest older
+    // entry of its line is in WAIT, even when that wait ends in this cycle
+    // and so no longer holds the read. The read goes to LOOKUP instead, and
+    // its lookup follows the older entry's, as lookups go oldest first.
+    // Its tag read is then unused, as is a waiting read's.
+    assign new_read_probe = new_probe & ~new_wait_raw & ~young_waiting;
+
     assign probe_valid    = engine_start | pick_probe | new_probe;
     assign probe_line     = (pick_probe | engine_start) ? pick_line_q : in_line_q;
 
