@@ -211,6 +211,7 @@ module cxl_tracker #(
         end
     end
 
+    logic [N-1:0]  wait_vec;
     logic [N-1:0]  lookup_vec;
     logic [N-1:0]  engine_work_vec;
     logic [N-1:0]  released_vec;
@@ -221,6 +222,7 @@ module cxl_tracker #(
 
     always_comb begin
         for (int i = 0; i < N; i++) begin
+            wait_vec[i]        = entry_valid_q[i] & (entry_phase_q[i] == PH_WAIT);
             lookup_vec[i]      = entry_valid_q[i] & (entry_phase_q[i] == PH_LOOKUP);
             engine_work_vec[i] = entry_valid_q[i] & ((entry_phase_q[i] == PH_FILL)
                                                    | (entry_phase_q[i] == PH_WRITE_ISSUE));
@@ -365,6 +367,7 @@ module cxl_tracker #(
     logic          young_released;
     logic          young_write_done;
     logic          young_write_wait;
+    logic          young_waiting;
     logic          new_wait_raw;
     logic          new_prev_live;
     logic [3:0]    new_phase;
@@ -417,6 +420,7 @@ module cxl_tracker #(
     assign young_released   = |(youngest_hit & released_vec);
     assign young_write_done = |(youngest_hit & write_done_vec);
     assign young_write_wait = |(youngest_hit & write_wait_vec);
+    assign young_waiting    = |(youngest_hit & wait_vec);
 
     // A read waits on the youngest older write of its line until that
     // write has ended. An older read that still waits names the same write.
@@ -502,7 +506,14 @@ module cxl_tracker #(
     assign pick_probe     = pick_valid_q & ~pick_engine_q & ~fill_reserved;
     assign new_probe_ok   = ~fill_reserved & ~engine_start & ~(|lookup_vec);
     assign new_probe      = alloc & ~in_write_q & new_probe_ok;
-    assign new_read_probe = new_probe & ~new_wait_raw;
+
+    // A read does not take its match-cycle lookup while the youngest older
+    // entry of its line is in WAIT, even when that wait ends in this cycle
+    // and so no longer holds the read. The read goes to LOOKUP instead, and
+    // its lookup follows the older entry's, as lookups go oldest first.
+    // Its tag read is then unused, as is a waiting read's.
+    assign new_read_probe = new_probe & ~new_wait_raw & ~young_waiting;
+
     assign probe_valid    = engine_start | pick_probe | new_probe;
     assign probe_line     = (pick_probe | engine_start) ? pick_line_q : in_line_q;
 
@@ -667,6 +678,19 @@ module cxl_tracker #(
             rd_req_line_q  <= s1_line_q;
         end
     end
+
+`ifndef SYNTHESIS
+    // One host read per line at a time
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < N; i++) begin
+            if (rst_n && read_issue_go && entry_valid_q[i] && (entry_phase_q[i] == PH_READ_HOST)) begin
+                assert (entry_line_q[i] != s1_line_q)
+                    else $error("tracker: entry %0d reads line %h from the host while entry %0d does",
+                                s1_index_q, s1_line_q, i);
+            end
+        end
+    end
+`endif
 
     assign rd_req_valid = rd_req_valid_q;
     assign rd_req_id    = 6'(rd_req_index_q);
@@ -987,7 +1011,7 @@ module cxl_tracker #(
     // engine_start at its start.
     //
     // The oldest candidate is found by trees of two-way choices
-    // (cxl_oldest_pick) that carry each entry's line, previous index and
+    // (first_pick) that carry each entry's line, previous index and
     // write flag up with the choice, level by level. A one-hot pick followed
     // by a 32-way AND-OR select of the same data missed setup at SS (run
     // 18's sign-off report, u_tracker.release_q to pick_line_q, -0.063 ns on
@@ -1000,10 +1024,9 @@ module cxl_tracker #(
     // wires: 318 ps into pick_line_q, against 387 ps so).
     localparam int PW = 34 + IW + 1;
 
-    // The pick trees below are written out for five index bits: 17 to 32
-    // entries, the missing ones never candidates
-    if (N > 32 || N <= 16) begin : g_pick_size
-        $error("tracker: the pick is written for 17 to 32 entries, not %0d", N);
+    // Allowed sizes
+    if (N < 24 || N > 48) begin : g_size
+        $error("tracker: TRACKER_ENTRIES must be 24 to 48, not %0d", N);
     end
 
     // The oldest-first pick: the lowest-index candidate at or after the
@@ -1027,29 +1050,23 @@ module cxl_tracker #(
         return {lower_valid | upper_valid, index, data};
     endfunction
 
+    // The tree has 2**IW leaves and IW levels, and the leaves past the last
+    // entry are never candidates. Node j has the children 2j and 2j+1, and
+    // entry i is the leaf LEAVES+i.
+    localparam int LEAVES = 1 << IW;
+
     function automatic pick_t first_pick(input logic [N-1:0] valid, input logic [N-1:0][PW-1:0] data);
-        pick_t [31:0] level0;
-        pick_t [15:0] level1;
-        pick_t [7:0]  level2;
-        pick_t [3:0]  level3;
-        pick_t [1:0]  level4;
-        level0 = '0;
+        pick_t [2*LEAVES-1:1] node;
+        node = '0;
         for (int i = 0; i < N; i++) begin
-            level0[i] = {valid[i], index_t'(0), data[i]};
+            node[LEAVES+i] = {valid[i], index_t'(0), data[i]};
         end
-        for (int j = 0; j < 16; j++) begin
-            level1[j] = pick_pair(level0[2*j], level0[2*j+1], 0);
+        for (int level = 0; level < IW; level++) begin
+            for (int j = LEAVES >> (level + 1); j < (LEAVES >> level); j++) begin
+                node[j] = pick_pair(node[2*j], node[2*j+1], level);
+            end
         end
-        for (int j = 0; j < 8; j++) begin
-            level2[j] = pick_pair(level1[2*j], level1[2*j+1], 1);
-        end
-        for (int j = 0; j < 4; j++) begin
-            level3[j] = pick_pair(level2[2*j], level2[2*j+1], 2);
-        end
-        for (int j = 0; j < 2; j++) begin
-            level4[j] = pick_pair(level3[2*j], level3[2*j+1], 3);
-        end
-        return pick_pair(level4[0], level4[1], 4);
+        return node[1];
     endfunction
 
     function automatic logic [IW+PW-1:0] oldest_pick(input logic [N-1:0] candidates,
