@@ -29,7 +29,7 @@ module cxl_line_cache (
     input  logic [7:0]   invalidate_set,
     input  logic         invalidate_way,
 
-    input  logic         flush = 1'b0
+    input  logic         flush
 );
 
     // ------------------------------------------------------------------------

@@ -42,7 +42,8 @@ module cxl_tracker #(
     input  logic [5:0]   wr_rsp_id,
     input  logic         wr_rsp_error,
 
-    input  logic         host_down
+    input  logic         host_down,
+    input  logic         cache_flush
 );
 
     localparam int N  = TRACKER_ENTRIES;
@@ -1382,7 +1383,8 @@ module cxl_tracker #(
         .update_data      (store_data),
         .invalidate_valid (invalidate_valid),
         .invalidate_set   (entry_line_q[write_end_index][7:0]),
-        .invalidate_way   (entry_way_q[write_end_index])
+        .invalidate_way   (entry_way_q[write_end_index]),
+        .flush            (cache_flush)
     );
 
     // ------------------------------------------------------------------------

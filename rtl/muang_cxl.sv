@@ -252,7 +252,8 @@ module muang_cxl #(
         .wr_rsp_ready (wr_rsp_ready),
         .wr_rsp_id    (wr_rsp_id),
         .wr_rsp_error (wr_rsp_error),
-        .host_down    (host_down)
+        .host_down    (host_down),
+        .cache_flush  (window_load)
     );
 
     // ------------------------------------------------------------------------
