@@ -332,6 +332,20 @@ module host_memory_model (
                 end
                 if (!decode(araddr, line)) begin
                     report($sformatf("AR address %h outside the window at base %h", araddr, window_base));
+                end else begin
+                    // Never two host reads of one line outstanding together
+                    foreach (pending_reads[i]) begin
+                        if (pending_reads[i].line == line) begin
+                            report($sformatf("AR ID %0d reads line %h while ID %0d still reads it",
+                                             arid, line, pending_reads[i].id));
+                        end
+                    end
+                    foreach (active_reads[i]) begin
+                        if (active_reads[i].line == line) begin
+                            report($sformatf("AR ID %0d reads line %h while ID %0d still reads it",
+                                             arid, line, active_reads[i].id));
+                        end
+                    end
                 end
                 id_busy[arid] = 1'b1;
                 read.id    = arid;

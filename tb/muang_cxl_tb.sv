@@ -1917,6 +1917,42 @@ module muang_cxl_tb;
             end
         end
 
+        // W(A), R1(A) waiting for its B, and R2(A) matched around the cycle
+        // in which that wait ends. R1 must look up first and R2 join it or
+        // hit, so A is read from the host once. With latencies of 12, R2
+        // meets the end of the wait at a delay of about 19 cycles. A good
+        // write, a read, a failed write and two reads follow, and the last
+        // reads must return the good write's line.
+        set_host_latency(12, 12, 12, 12);
+        set_host_ready(100, 100, 100, 0, 0);
+        for (int delay = 13; delay <= 25; delay++) begin
+            a = make_line(16'h02C0 + delay, 172);
+            add_write(a);
+            flush_flit();
+            wait_sent(100);
+            cycles(10);
+            add_read(a);
+            flush_flit();
+            cycles(delay);
+            add_read(a);
+            wait_idle(2000);
+            if (host_reads(a) != 1) begin
+                report($sformatf("read race at delay %0d: %0d host reads of line %h, one is due",
+                                 delay, host_reads(a), a));
+            end
+            add_write(a);
+            wait_idle(2000);
+            add_read(a);
+            wait_idle(2000);
+            u_host.error_line[a] = 2'd1;
+            add_write(a);
+            wait_idle(2000);
+            u_host.error_line.delete(a);
+            add_read(a);
+            add_read(a);
+            wait_idle(2000);
+        end
+
         // Random same-line mixes with reordered late completions
         set_host_latency(5, 300, 5, 200);
         set_host_ready(70, 70, 70, 20, 20);
