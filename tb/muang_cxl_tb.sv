@@ -2363,6 +2363,7 @@ module muang_cxl_tb;
         logic [31:0] value;
         logic [47:0] result;
         logic [47:0] frame;
+        logic [33:0] line;
 
         start_up(64'h0);
         set_host_latency(10, 40, 10, 40);
@@ -2381,6 +2382,23 @@ module muang_cxl_tb;
         ring_read_register(8'h07, value);
         ring_read_register(8'hFF, value);
         probe_base(16'h0600);
+
+        // A line cached under one window base is read from the host again
+        // after the base changes. The new window holds other data.
+        line = 34'(40'h88_C9D2_46C0 >> 6);
+        set_window_base(64'h0000_0100_0000_0000);
+        add_read(line);
+        wait_idle(2000);
+        set_window_base(64'h0000_0200_0000_0000);
+        cycles(500);
+        u_host.memory[line] = fresh_data();
+        reference[line]     = u_host.memory[line];
+        add_read(line);
+        wait_idle(2000);
+        if (host_reads(line) != 2) begin
+            report($sformatf("line %h read under two window bases gave %0d host reads, two are due",
+                             line, host_reads(line)));
+        end
 
         // New base, read back and in use
         set_window_base(64'h0000_0012_4000_0000);
