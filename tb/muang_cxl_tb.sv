@@ -1503,8 +1503,25 @@ module muang_cxl_tb;
         #(period * real'(pick(1, 999)) / 1000.0);
     endtask
 
+    // A reset asserted in the time step of a fast clock edge races that
+    // edge in zero-delay simulation, so assertions are kept 5 ps clear of
+    // every rising edge of clk_link and clk_host.
+    realtime link_rise_time = 0.0;
+    realtime host_rise_time = 0.0;
+
+    always @(posedge clk_link) link_rise_time = $realtime;
+    always @(posedge clk_host) host_rise_time = $realtime;
+
+    task automatic clear_of_edges();
+        while ($realtime - link_rise_time < 0.005 || link_rise_time + link_period - $realtime < 0.005
+               || $realtime - host_rise_time < 0.005 || host_rise_time + host_period - $realtime < 0.005) begin
+            #(0.01);
+        end
+    endtask
+
     task automatic pulse_reset(input logic link, input logic host, input logic ring, input real length);
         random_phase(link_period);
+        clear_of_edges();
         if (link) rst_link_n = 1'b0;
         if (host) rst_host_n = 1'b0;
         if (ring) rst_ring_n = 1'b0;
@@ -2701,6 +2718,7 @@ module muang_cxl_tb;
         wait_sent(1000);
         cycles(150);
         random_phase(link_period);
+        clear_of_edges();
         rst_host_n = 1'b0;
         cycles(20);
         clear_burst();
