@@ -71,6 +71,7 @@ module host_memory_model (
     int           late_line     [logic [33:0]];
     int           reads_of_line [logic [33:0]];
     int           writes_of_line[logic [33:0]];
+    logic [5:0]   write_id_of_line[logic [33:0]];
     logic         cut_by_reset  [logic [33:0]];
 
     int          errors            = 0;
@@ -381,6 +382,7 @@ module host_memory_model (
                     report($sformatf("AW address %h outside the window at base %h", awaddr, window_base));
                 end
                 id_busy[awid] = 1'b1;
+                write_id_of_line[line] = awid;
                 pending_aw.push_back('{id: awid, line: line});
             end
             if (w_fire) begin

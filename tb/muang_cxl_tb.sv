@@ -10,7 +10,7 @@ module muang_cxl_tb;
 
     localparam int         RX_CREDITS     = 8;
     localparam int         RETRY_TIMEOUT  = 256;
-    localparam int         TRACKER_DEPTH  = 32;
+    localparam int         TRACKER_MAX    = 48;
 
     localparam logic [3:0] KIND_REQ       = 4'h1;
     localparam logic [3:0] KIND_WDATA     = 4'h2;
@@ -1830,7 +1830,7 @@ module muang_cxl_tb;
         add_read(b);
         add_read(a);
         flush_flit();
-        for (int i = 0; i < 40; i++) begin
+        for (int i = 0; i < TRACKER_MAX + 8; i++) begin
             add_read(make_line(16'h0212 + i / 8, 112 + i % 8));
         end
         wait_idle(6000);
@@ -1997,6 +1997,8 @@ module muang_cxl_tb;
     task automatic run_completions();
         logic [33:0] line;
         logic [33:0] cached;
+        logic [63:0] write_ids;
+        logic        write_again;
 
         start_up(64'h0000_7000_0000_0000);
         set_host_latency(50, 1500, 30, 800);
@@ -2007,7 +2009,7 @@ module muang_cxl_tb;
         end
 
         // More misses than tracker entries, answered out of order
-        for (int i = 0; i < 48; i++) begin
+        for (int i = 0; i < TRACKER_MAX + 16; i++) begin
             add_read(make_line(16'h0300 + i, 64 + i));
         end
         wait_idle(8000);
@@ -2045,10 +2047,14 @@ module muang_cxl_tb;
             report($sformatf("line %h after a failed write: %0d host reads, 3 are due", cached, host_reads(cached)));
         end
 
-        // The same with the failed write on every tracker entry. Each round
-        // takes seven entries, so the write moves on by seven entries a
-        // round and meets every entry of a 24- or 32-entry tracker.
-        for (int round = 0; round < TRACKER_DEPTH; round++) begin
+        // The same with the failed write on every tracker entry. A round
+        // takes seven entries, and one more after a round whose write took
+        // an entry (its AW ID) that an earlier round's write took. The write
+        // then meets every entry of any allowed tracker size within
+        // TRACKER_MAX rounds, the sizes divisible by seven included.
+        write_ids   = '0;
+        write_again = 1'b0;
+        for (int round = 0; round < TRACKER_MAX; round++) begin
             cached = make_line(16'h0360 + round, 240 + round % 8);
             add_read(cached);
             add_read(cached);
@@ -2056,7 +2062,7 @@ module muang_cxl_tb;
             u_host.error_line[cached] = 1'b1;
             add_write(cached);
             add_read(cached);
-            for (int i = 0; i < 3; i++) begin
+            for (int i = 0; i < (write_again ? 4 : 3); i++) begin
                 add_read(make_line(16'h0358, 248));
             end
             wait_idle(2000);
@@ -2065,12 +2071,17 @@ module muang_cxl_tb;
                 report($sformatf("round %0d: failed write to cached line %h left it cached (%0d host reads, 2 are due)",
                                  round, cached, host_reads(cached)));
             end
+            if (u_host.write_id_of_line.exists(cached)) begin
+                write_again = write_ids[u_host.write_id_of_line[cached]];
+                write_ids[u_host.write_id_of_line[cached]] = 1'b1;
+            end
         end
+        $display("failed writes met %0d tracker entries", $countones(write_ids));
 
         // Very late completions, all IDs in use
         set_host_latency(500, 2500, 200, 1500);
         set_host_ready(100, 100, 100, 0, 0);
-        for (int i = 0; i < 40; i++) begin
+        for (int i = 0; i < TRACKER_MAX + 8; i++) begin
             if (i % 5 == 0) begin
                 add_write(make_line(16'h0320 + i, 64 + i));
             end else begin
@@ -2322,7 +2333,7 @@ module muang_cxl_tb;
         // Tracker full: receive credits run out and come back
         set_host_ready(100, 100, 100, 0, 0);
         set_host_latency(400, 600, 400, 600);
-        for (int i = 0; i < 64; i++) begin
+        for (int i = 0; i < TRACKER_MAX + 48; i++) begin
             add_read(make_line(16'h0520 + i, 64 + i));
         end
         flush_flit();
@@ -2948,10 +2959,26 @@ module muang_cxl_tb;
     // first_access: the first cycle after each reset, from an all-ones start
     // ------------------------------------------------------------------------
 
+    // +first=write or +first=read: a lone request of a fresh line comes
+    // first after power-on
+    string first_request = "";
+
+    initial void'($value$plusargs("first=%s", first_request));
+
     task automatic run_first_access();
         logic [33:0] ones;
         logic [33:0] zero;
         logic [31:0] value;
+
+        if (first_request == "write") begin
+            add_write(make_line(16'h0B30, 6));
+        end else if (first_request == "read") begin
+            add_read(make_line(16'h0B31, 6));
+        end
+        if (first_request != "") begin
+            start_up(64'h0);
+            wait_idle(3000);
+        end
 
         ones = make_line(32'h3FF_FFFF, 255);
         zero = make_line(0, 0);
