@@ -71,6 +71,7 @@ module host_memory_model (
     int           late_line     [logic [33:0]];
     int           reads_of_line [logic [33:0]];
     int           writes_of_line[logic [33:0]];
+    logic [5:0]   write_id_of_line[logic [33:0]];
     logic         cut_by_reset  [logic [33:0]];
 
     int          errors            = 0;
@@ -332,6 +333,20 @@ module host_memory_model (
                 end
                 if (!decode(araddr, line)) begin
                     report($sformatf("AR address %h outside the window at base %h", araddr, window_base));
+                end else begin
+                    // Never two host reads of one line outstanding together
+                    foreach (pending_reads[i]) begin
+                        if (pending_reads[i].line == line) begin
+                            report($sformatf("AR ID %0d reads line %h while ID %0d still reads it",
+                                             arid, line, pending_reads[i].id));
+                        end
+                    end
+                    foreach (active_reads[i]) begin
+                        if (active_reads[i].line == line) begin
+                            report($sformatf("AR ID %0d reads line %h while ID %0d still reads it",
+                                             arid, line, active_reads[i].id));
+                        end
+                    end
                 end
                 id_busy[arid] = 1'b1;
                 read.id    = arid;
@@ -367,6 +382,7 @@ module host_memory_model (
                     report($sformatf("AW address %h outside the window at base %h", awaddr, window_base));
                 end
                 id_busy[awid] = 1'b1;
+                write_id_of_line[line] = awid;
                 pending_aw.push_back('{id: awid, line: line});
             end
             if (w_fire) begin
