@@ -176,7 +176,10 @@ credit loop are given in the Muang-CXL Target Port Specification, sections
 "CRC", "Sequence, acknowledgement and retry" and "Credit loop". The port
 holds at most 63 unacknowledged flits and has a receive pool of 8 credits.
 The emulator must drive a flit no earlier than the second cycle after it
-samples the credit that pays for it.
+samples the credit that pays for it. The port counts up to 255 transmit
+credits. A ``tx_credit`` pulse that arrives while it holds 255 is ignored, so
+an emulator with a larger receive buffer must keep no more than 255 credits
+at the port.
 
 Request slots
 =============

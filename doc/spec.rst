@@ -168,7 +168,9 @@ With 8 credits the port takes one flit per cycle without a gap. After the
 link logic leaves reset the emulator end holds no credit, and the port grants
 its whole pool with 8 ``rx_credit`` pulses. On the transmit side every
 ``tx_credit`` pulse gives the port one credit, and every flit sent costs one.
-The port holds no transmit credit after reset.
+The transmit credit count is 8 bits wide and saturates, as the Muang-CXL
+Interface, section "Flit format", states. The port holds no transmit credit
+after reset.
 
 Address map
 ===========

@@ -38,19 +38,27 @@ module cxl_flit_tx (
     // ------------------------------------------------------------------------
 
     logic       credit_in;
-    logic [6:0] credit_count;
+    logic [7:0] credit_count;
+    logic       credit_full;
     logic       credit_available;
     logic       send;
 
-    assign credit_available = credit_in | (credit_count != 7'd0);
+    // The count saturates at 255. A pulse that finds it full is lost.
+    assign credit_full      = credit_count == 8'hFF;
+    assign credit_available = credit_in | (credit_count != 8'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credit_in    <= 1'b0;
-            credit_count <= 7'd0;
+            credit_count <= 8'd0;
         end else begin
-            credit_in    <= tx_credit;
-            credit_count <= credit_count + 7'(credit_in) - 7'(send);
+            credit_in <= tx_credit;
+
+            if (credit_in & ~send & ~credit_full) begin
+                credit_count <= credit_count + 8'd1;
+            end else if (send & ~credit_in) begin
+                credit_count <= credit_count - 8'd1;
+            end
         end
     end
 
