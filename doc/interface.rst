@@ -176,7 +176,10 @@ credit loop are given in the Muang-CXL Target Port Specification, sections
 "CRC", "Sequence, acknowledgement and retry" and "Credit loop". The port
 holds at most 63 unacknowledged flits and has a receive pool of 8 credits.
 The emulator must drive a flit no earlier than the second cycle after it
-samples the credit that pays for it. The port counts up to 255 transmit
+samples the credit that pays for it. The emulator must keep its last receive
+credit for ACK and RETRY flits, and so sends a REQ or WDATA flit, new or
+replayed, only while it holds at least two credits. The port keeps its last
+transmit credit in the same way. The port counts up to 255 transmit
 credits. A ``tx_credit`` pulse that arrives while it holds 255 is ignored, so
 an emulator with a larger receive buffer must keep no more than 255 credits
 at the port.
@@ -341,9 +344,10 @@ Retry window
 The port holds at most 63 unacknowledged response flits. A RETRY from the
 emulator is accepted at any time, even during a replay, and restarts the
 replay from its ack plus 1, ahead of any new response. ACK and RETRY flits
-are sent regardless of the window. Duplicates from a replay are dropped by
-sequence number at the receiver. A RETRY sent by the port is repeated every
-256 link cycles until the expected flit is accepted.
+are sent regardless of the window and may take the last credit in either
+direction. Duplicates from a replay are dropped by sequence number at the
+receiver. A RETRY sent by the port is repeated every 256 link cycles until the
+expected flit is accepted.
 
 Cache macro ports
 -----------------

@@ -135,16 +135,24 @@ cycles on an otherwise idle link.
 Transmit holds no more than 63 unacknowledged flits and stops new responses at
 that count. With 64 in the window, an ack of N after flits N+1 to N+64 could
 mean none or all of them, and a stale RETRY then replays flits that were
-already accepted. ACK and RETRY flits are not held by the window. The port
-sends an ACK flit when it has accepted a sequenced flit and no response flit
-will carry that ack within 8 cycles.
+already accepted. ACK and RETRY flits are not held by the window, and they
+may take the last credit, which no sequenced flit takes (section "Credit
+loop"). The port sends an ACK flit when it has accepted a sequenced flit and
+no response flit will carry that ack within 8 cycles.
 
 Credit loop
 ===========
 
-Each direction is flow-controlled by credits, one per flit. On the receive
-side ``rx_credit`` is pulsed once per credit returned. The emulator drives the
-flit that a credit pays for in the second cycle after it samples the pulse.
+Each direction is flow-controlled by credits, one per flit. Neither end
+spends its last credit on a sequenced flit, new or replayed, so a sequenced
+flit is sent only while its sender holds at least two credits. The last
+credit is kept for ACK and RETRY flits, so that an acknowledgement or a RETRY
+always reaches the other end, even while that end's receive buffer holds
+every other credit in flits that cannot drain until it arrives.
+
+On the receive side ``rx_credit`` is pulsed once per credit returned. The
+emulator drives the flit that a credit pays for in the second cycle after it
+samples the pulse.
 The receive pool must cover the whole loop from a credit leaving the port to
 its flit being written into the receive buffer, since the input and CRC
 registers never hold a flit under a stall and only the buffer can.

@@ -90,12 +90,24 @@ begin
   return (b + SEQ - a) % SEQ;
 end;
 
-function room(d : Side) : boolean;
+-- credits that the sender towards d still holds
+function held(d : Side) : Fill;
 begin
   if d = PORT then
-    return link[PORT].count + buffered < CREDITS;
+    return CREDITS - link[PORT].count - buffered;
   endif;
-  return link[EMULATOR].count < CREDITS;
+  return CREDITS - link[EMULATOR].count;
+end;
+
+-- the last credit is kept for ACK and RETRY flits
+function room(d : Side) : boolean;
+begin
+  return held(d) >= 1;
+end;
+
+function room_sequenced(d : Side) : boolean;
+begin
+  return held(d) >= 2;
 end;
 
 procedure push(d : Side; k : Kind; s : Seq; i : Id);
@@ -197,7 +209,7 @@ ruleset d : Side do
   end;
 
   rule "replay"
-    tx[d].replaying & room(other(d))
+    tx[d].replaying & room_sequenced(other(d))
   ==>
   begin
     alias t : tx[d] do
@@ -242,7 +254,7 @@ endruleset;
 -- new request from the emulator
 rule "send request"
   !drain & !tx[EMULATOR].replaying & tx[EMULATOR].unacked < WINDOW
-  & outstanding < REQS & room(PORT)
+  & outstanding < REQS & room_sequenced(PORT)
 ==>
 begin
   alias t : tx[EMULATOR] do
@@ -259,7 +271,7 @@ end;
 -- release of the oldest completed request as a response
 rule "send response"
   !tx[PORT].replaying & tx[PORT].unacked < WINDOW
-  & occupied > 0 & tracker[0].done & room(EMULATOR)
+  & occupied > 0 & tracker[0].done & room_sequenced(EMULATOR)
 ==>
 begin
   alias t : tx[PORT] do

@@ -40,24 +40,40 @@ module cxl_flit_tx (
     logic       credit_in;
     logic [7:0] credit_count;
     logic       credit_full;
-    logic       credit_available;
+    logic       held_one;
+    logic       held_two;
+    logic       credit_one;
+    logic       credit_two;
+    logic       credit_gain;
+    logic       credit_spend;
     logic       send;
 
     // The count saturates at 255. A pulse that finds it full is lost.
-    assign credit_full      = credit_count == 8'hFF;
-    assign credit_available = credit_in | (credit_count != 8'd0);
+    // Whether one and two credits are held is kept in flops beside the
+    // count, so that the arbiter reads no comparator.
+    assign credit_full  = credit_count == 8'hFF;
+    assign credit_gain  = credit_in & ~send & ~credit_full;
+    assign credit_spend = send & ~credit_in;
+    assign credit_one   = credit_in | held_one;
+    assign credit_two   = held_two | (credit_in & held_one);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credit_in    <= 1'b0;
             credit_count <= 8'd0;
+            held_one     <= 1'b0;
+            held_two     <= 1'b0;
         end else begin
             credit_in <= tx_credit;
 
-            if (credit_in & ~send & ~credit_full) begin
+            if (credit_gain) begin
                 credit_count <= credit_count + 8'd1;
-            end else if (send & ~credit_in) begin
+                held_one     <= 1'b1;
+                held_two     <= held_one;
+            end else if (credit_spend) begin
                 credit_count <= credit_count - 8'd1;
+                held_one     <= |credit_count[7:1];
+                held_two     <= (|credit_count[7:2]) | (&credit_count[1:0]);
             end
         end
     end
@@ -243,10 +259,12 @@ module cxl_flit_tx (
     // Arbiter
     // ------------------------------------------------------------------------
 
-    assign select_replay   = credit_available & replay_ready;
-    assign select_retry    = credit_available & ~replay_ready & retry_request;
-    assign select_response = credit_available & ~replay_active & ~retry_request & response_present & window_open;
-    assign select_ack      = credit_available & ~replay_ready & ~retry_request & ~select_response & ack_due;
+    // A sequenced flit needs two credits and an ACK or RETRY one. The last
+    // credit is kept for the flits that let the other end drain.
+    assign select_replay   = credit_two & replay_ready;
+    assign select_retry    = credit_one & ~select_replay & retry_request;
+    assign select_response = credit_two & ~replay_active & ~retry_request & response_present & window_open;
+    assign select_ack      = credit_one & ~select_replay & ~retry_request & ~select_response & ack_due;
     assign send            = select_replay | select_retry | select_response | select_ack;
 
     assign queue_push = rsp_valid & ~(select_response & queue_empty);
