@@ -152,10 +152,14 @@ every other credit in flits that cannot drain until it arrives.
 
 On the receive side ``rx_credit`` is pulsed once per credit returned. The
 emulator drives the flit that a credit pays for in the second cycle after it
-samples the pulse.
-The receive pool must cover the whole loop from a credit leaving the port to
-its flit being written into the receive buffer, since the input and CRC
-registers never hold a flit under a stall and only the buffer can.
+samples the pulse. The receive pool must cover the whole loop from a credit
+leaving the port to its flit being checked, since the input and CRC registers
+never hold a flit under a stall and only the buffer can. A credit freed in the
+check cycle is loaded into the ``rx_credit`` output register at the same edge
+as the buffer write. A REQ flit with write slots keeps its credit until the
+WDATA flit of its last write slot is checked, which costs one more credit in
+a stream of such flits, and the credit kept for ACK and RETRY flits carries no
+sequenced flit. The pool is made up as follows.
 
 .. table:: Receive credit loop
    :widths: auto
@@ -166,17 +170,19 @@ registers never hold a flit under a stall and only the buffer can.
    ``rx_credit`` output register        1
    Emulator turnaround                  2
    Input register                       1
-   CRC stages 1 and 2                   2
-   Buffer write                         1
-   Loop                                 7
-   Pool (``RX_CREDITS``), 1 of margin   8
+   CRC stages 1 and 2 with the check    2
+   Loop                                 6
+   REQ flit waiting for its WDATA       1
+   Credit kept for ACK and RETRY        1
+   Pool (``RX_CREDITS``)                8
    ===================================  ======
 
-With 8 credits the port takes one flit per cycle without a gap. After the
-link logic leaves reset the emulator end holds no credit, and the port grants
-its whole pool with 8 ``rx_credit`` pulses. On the transmit side every
-``tx_credit`` pulse gives the port one credit, and every flit sent costs one.
-The transmit credit count is 8 bits wide and saturates, as the Muang-CXL
+With 8 credits the port takes one flit per cycle without a gap, with no cycle
+to spare for REQ flits of one write slot, each followed by its WDATA flit.
+After the link logic leaves reset the emulator end holds no credit, and the
+port grants its whole pool with 8 ``rx_credit`` pulses. On the transmit side
+every ``tx_credit`` pulse gives the port one credit, and every flit sent costs
+one. The transmit credit count is 8 bits wide and saturates, as the Muang-CXL
 Interface, section "Flit format", states. The port holds no transmit credit
 after reset.
 

@@ -258,7 +258,7 @@ module cxl_flit_rx (
     logic             queued_next;
     logic             drop_orphan;
     logic [3:0]       credit_count;
-    logic             credit_send;
+    logic             credit_held;
 
     assign serving = |slot_mask;
 
@@ -282,7 +282,7 @@ module cxl_flit_rx (
     assign data_from_queue = ~queue_empty & ~head_request;
     assign last_slot       = (candidate_mask & ~current) == 4'b0000;
     assign queued_next     = ~queue_empty & head_request;
-    assign credit_send     = credit_count != 4'd0;
+    assign credit_held     = credit_count != 4'd0;
 
     // A data flit at the queue head with no request in service belongs to
     // no write slot, so it is dropped and its credit returned.
@@ -324,6 +324,7 @@ module cxl_flit_rx (
         logic [QUEUE_DEPTH-1:0] tail_next;
         logic [QUEUE_DEPTH-1:0] head_next;
         logic [2:0]             count_next;
+        logic                   credit_send;
         logic [3:0]             credit_next;
         logic                   retry_now;
         logic                   waiting_next;
@@ -388,9 +389,12 @@ module cxl_flit_rx (
         assign head_next  = queue_pop ? {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]} : queue_head;
         assign count_next = queue_count + 3'(queue_push) - 3'(queue_pop);
 
-        // Receive credits
+        // Receive credits. A credit freed in this cycle goes straight to
+        // the output register rather than through the count, which keeps
+        // the loop one cycle shorter.
         assign free_check  = check_valid & ~queue_push & ~kept_in_slots;
         assign free_queue  = (take_data & data_from_queue) | drop_orphan;
+        assign credit_send = credit_held | free_check | request_done | free_queue;
         assign credit_next = credit_count + 4'(free_check) + 4'(request_done) + 4'(free_queue) - 4'(credit_send);
 
         // Only a bad CRC asks for a replay. A good flit out of order is
@@ -424,7 +428,6 @@ module cxl_flit_rx (
             rx_retry_send <= 1'b0;
         end else begin
             accepted_last <= accept;
-            credit_pulse  <= credit_send;
             if (crc_good) begin
                 slot_mask     <= g_outcome[1].mask_next;
                 queue_tail    <= g_outcome[1].tail_next;
@@ -432,6 +435,7 @@ module cxl_flit_rx (
                 queue_count   <= g_outcome[1].count_next;
                 queue_empty   <= g_outcome[1].count_next == 3'd0;
                 credit_count  <= g_outcome[1].credit_next;
+                credit_pulse  <= g_outcome[1].credit_send;
                 retry_waiting <= g_outcome[1].waiting_next;
                 rx_retry_send <= g_outcome[1].retry_now;
             end else begin
@@ -441,6 +445,7 @@ module cxl_flit_rx (
                 queue_count   <= g_outcome[0].count_next;
                 queue_empty   <= g_outcome[0].count_next == 3'd0;
                 credit_count  <= g_outcome[0].credit_next;
+                credit_pulse  <= g_outcome[0].credit_send;
                 retry_waiting <= g_outcome[0].waiting_next;
                 rx_retry_send <= g_outcome[0].retry_now;
             end
