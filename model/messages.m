@@ -314,6 +314,8 @@ ruleset d : Side do
         if tx[d].unacked > 0 then
           tx[d].replaying := true;
           tx[d].replay := (f.ack + 1) % SEQ;
+        else
+          rx[d].ack_due := true;
         endif;
       case DATA:
         if f.seq = rx[d].expect then

@@ -194,6 +194,8 @@ module cxl_flit_tx (
     logic       select_replay;
     logic       retry_request;
     logic       select_retry;
+    logic       select_ack;
+    logic       ack_answer;
     logic [5:0] replay_first;
     logic [5:0] next_seq_after;
     logic       stage_a_valid;
@@ -214,6 +216,7 @@ module cxl_flit_tx (
             replay_seq    <= 6'd0;
             replay_pulse  <= 1'b0;
             retry_request <= 1'b0;
+            ack_answer    <= 1'b0;
         end else begin
             if (peer_retry_valid) begin
                 replay_active <= replay_first != next_seq_after;
@@ -223,6 +226,10 @@ module cxl_flit_tx (
                 replay_seq    <= replay_seq + 6'd1;
             end
 
+            // A RETRY with nothing to replay is answered by an ACK flit
+            // ahead of new responses, because the flit it asks about may
+            // have been a lost ACK.
+            ack_answer    <= (peer_retry_valid & (replay_first == next_seq_after)) | (ack_answer & ~select_ack);
             replay_pulse  <= peer_retry_valid;
             retry_request <= rx_retry_send | (retry_request & ~select_retry);
         end
@@ -236,7 +243,6 @@ module cxl_flit_tx (
     logic [2:0] ack_age;
     logic       ack_pending;
     logic       ack_due;
-    logic       select_ack;
 
     assign ack_pending = rx_ack_seq != ack_sent;
     assign ack_due     = ack_pending & (ack_age == ACK_DELAY);
@@ -263,8 +269,8 @@ module cxl_flit_tx (
     // credit is kept for the flits that let the other end drain.
     assign select_replay   = credit_two & replay_ready;
     assign select_retry    = credit_one & ~select_replay & retry_request;
-    assign select_response = credit_two & ~replay_active & ~retry_request & response_present & window_open;
-    assign select_ack      = credit_one & ~select_replay & ~retry_request & ~select_response & ack_due;
+    assign select_response = credit_two & ~replay_active & ~retry_request & ~ack_answer & response_present & window_open;
+    assign select_ack      = credit_one & ~select_replay & ~retry_request & ~select_response & (ack_due | ack_answer);
     assign send            = select_replay | select_retry | select_response | select_ack;
 
     assign queue_push = rsp_valid & ~(select_response & queue_empty);
