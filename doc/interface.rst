@@ -345,11 +345,15 @@ The port holds at most 63 unacknowledged response flits. A RETRY from the
 emulator is accepted at any time, even during a replay, and restarts the
 replay from its ack plus 1, ahead of any new response. A RETRY with nothing
 unacknowledged behind it is answered by an ACK flit that carries the port's
-current ack, also ahead of any new response. ACK and RETRY flits are sent
-regardless of the window and may take the last credit in either direction.
-Duplicates from a replay are dropped by sequence number at the receiver. A
-RETRY sent by the port is repeated every 256 link cycles until the expected
-flit is accepted.
+current ack, also ahead of any new response. An acknowledgement in any good
+flit that arrives during a replay moves the replay past the flits it
+acknowledges. A replayed flit that was chosen before the acknowledgement
+reached transmit still leaves, so an acknowledged flit can appear at
+``tx_flit`` up to 7 cycles after the flit that carries its acknowledgement is
+at ``rx_flit``, and never later. ACK and RETRY flits are sent regardless of
+the window and may take the last credit in either direction. Duplicates from
+a replay are dropped by sequence number at the receiver. A RETRY sent by the
+port is repeated every 256 link cycles until the expected flit is accepted.
 
 Cache macro ports
 -----------------

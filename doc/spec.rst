@@ -126,13 +126,15 @@ A RETRY asks its receiver to replay every unacknowledged flit from the
 RETRY's ack plus 1. Replayed flits keep their type, sequence number and
 payload, get the current ack and a new CRC, and leave ahead of any new
 response. A RETRY that arrives during a replay restarts the replay from its
-own ack plus 1, and an acknowledgement that arrives during a replay moves the
-replay past the flits it acknowledges. A RETRY with nothing unacknowledged
-behind it is answered by an ACK flit that carries the receiver's current ack,
-ahead of any new response, because the flit it asks about can be a lost ACK.
-The requester's RETRY stays pending and is repeated every 256 cycles until the
-next sequenced flit arrives, so an otherwise idle link then carries one RETRY
-and one ACK every 256 cycles.
+own ack plus 1. An acknowledgement that arrives during a replay, in the ack
+field of any good flit, moves the replay past the flits it acknowledges, so
+that no acknowledged flit is chosen for replay once the acknowledgement has
+reached transmit. A RETRY with nothing unacknowledged behind it is answered by
+an ACK flit that carries the receiver's current ack, ahead of any new
+response, because the flit it asks about can be a lost ACK. The requester's
+RETRY stays pending and is repeated every 256 cycles until the next sequenced
+flit arrives, so an otherwise idle link then carries one RETRY and one ACK
+every 256 cycles.
 
 Transmit holds no more than 63 unacknowledged flits and stops new responses at
 that count. With 64 in the window, an ack of N after flits N+1 to N+64 could

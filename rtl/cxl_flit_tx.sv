@@ -161,6 +161,7 @@ module cxl_flit_tx (
     logic [5:0] acked_next;
     logic [5:0] outstanding;
     logic [5:0] ack_distance;
+    logic       ack_taken;
     logic       window_open;
     logic       select_response;
 
@@ -169,7 +170,8 @@ module cxl_flit_tx (
     assign outstanding  = next_seq - acked_seq - 6'd1;
     assign window_open  = outstanding != WINDOW;
     assign ack_distance = peer_ack_seq - acked_seq;
-    assign acked_next   = (peer_ack_valid & (ack_distance <= outstanding)) ? peer_ack_seq : acked_seq;
+    assign ack_taken    = peer_ack_valid & (ack_distance <= outstanding);
+    assign acked_next   = ack_taken ? peer_ack_seq : acked_seq;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -198,6 +200,11 @@ module cxl_flit_tx (
     logic       ack_answer;
     logic [5:0] replay_first;
     logic [5:0] next_seq_after;
+    logic [5:0] replay_position;
+    logic [5:0] ack_after;
+    logic       ack_covers_current;
+    logic       ack_covers_following;
+    logic       ack_moves_replay;
     logic       stage_a_valid;
     logic       stage_a_write;
     logic       stage_b_write;
@@ -210,6 +217,14 @@ module cxl_flit_tx (
     // be written yet.
     assign replay_ready = replay_active & ~stage_a_write & ~stage_b_write;
 
+    // Acknowledgement during a replay. Both outcomes of the replay select
+    // are compared, so the select only picks one at the end.
+    assign replay_position      = replay_seq - acked_seq - 6'd1;
+    assign ack_after            = peer_ack_seq + 6'd1;
+    assign ack_covers_current   = replay_position < ack_distance;
+    assign ack_covers_following = (replay_seq - acked_seq) < ack_distance;
+    assign ack_moves_replay     = ack_taken & (select_replay ? ack_covers_following : ack_covers_current);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             replay_active <= 1'b0;
@@ -221,6 +236,9 @@ module cxl_flit_tx (
             if (peer_retry_valid) begin
                 replay_active <= replay_first != next_seq_after;
                 replay_seq    <= replay_first;
+            end else if (replay_active & ack_moves_replay) begin
+                replay_active <= ack_after != next_seq;
+                replay_seq    <= ack_after;
             end else if (select_replay) begin
                 replay_active <= (replay_seq + 6'd1) != next_seq;
                 replay_seq    <= replay_seq + 6'd1;
