@@ -131,32 +131,49 @@ A RETRY asks its receiver to replay every unacknowledged flit from the
 RETRY's ack plus 1. Replayed flits keep their type, sequence number and
 payload, get the current ack and a new CRC, and leave ahead of any new
 response. A RETRY that arrives during a replay restarts the replay from its
-own ack plus 1, and an acknowledgement that arrives during a replay moves the
-replay past the flits it acknowledges. A RETRY with nothing unacknowledged
-behind it is answered by no flit. The requester then repeats it every 256
-cycles until the next sequenced flit arrives, which costs one flit in 256
-cycles on an otherwise idle link.
+own ack plus 1. An acknowledgement that arrives during a replay, in the ack
+field of any good flit, moves the replay past the flits it acknowledges, so
+that no acknowledged flit is chosen for replay once the acknowledgement has
+reached transmit. A RETRY with nothing unacknowledged behind it is answered by
+an ACK flit that carries the receiver's current ack, ahead of any new
+response, because the flit it asks about can be a lost ACK. The requester's
+RETRY stays pending and is repeated every 256 cycles until the next sequenced
+flit arrives, so an otherwise idle link then carries one RETRY and one ACK
+every 256 cycles.
 
 Transmit holds no more than 63 unacknowledged flits and stops new responses at
 that count. With 64 in the window, an ack of N after flits N+1 to N+64 could
 mean none or all of them, and a stale RETRY then replays flits that were
-already accepted. ACK and RETRY flits are not held by the window. Transmit
-sends, in this priority, a replayed flit, its own RETRY, a new response and
-an ACK. The port sends an ACK flit when it has accepted a sequenced flit and
-no response flit will carry that ack within 8 cycles. While the port holds a
-transmit credit, the ack of an accepted flit leaves on ``tx_flit`` within 16
-link cycles of the flit at ``rx_flit``.
+already accepted. ACK and RETRY flits are not held by the window, and they
+may take the last credit, which no sequenced flit takes (section "Credit
+loop"). Transmit sends, in this priority, a replayed flit, its own RETRY, an
+ACK that answers a RETRY, a new response and any other ACK. The port sends
+an ACK flit when it has accepted a sequenced flit and no response flit will
+carry that ack within 8 cycles. While the port holds a transmit credit, the
+ack of an accepted flit leaves on ``tx_flit`` within 16 link cycles of the
+flit at ``rx_flit``.
 
 Credit loop
 ===========
 
-Each direction is flow-controlled by credits, one per flit. On the receive
-side ``rx_credit`` is high for one cycle per credit returned. The loop below
-takes the emulator at its fastest, with a credit that it samples at rising
-edge n paying for a flit that the port samples at edge n+2. The receive pool
-must cover the whole loop from a credit leaving the port to its flit being
-written into the receive buffer, since the input and CRC registers never
-hold a flit under a stall and only the buffer can.
+Each direction is flow-controlled by credits, one per flit. Neither end
+spends its last credit on a sequenced flit, new or replayed, so a sequenced
+flit is sent only while its sender holds at least two credits. The last
+credit is kept for ACK and RETRY flits, so that an acknowledgement or a RETRY
+always reaches the other end, even while that end's receive buffer holds
+every other credit in flits that cannot drain until it arrives.
+
+On the receive side ``rx_credit`` is high for one cycle per credit returned.
+The loop below takes the emulator at its fastest, with a credit that it
+samples at rising edge n paying for a flit that the port samples at edge
+n+2. The receive pool must cover the whole loop from a credit leaving the
+port to its flit being checked, since the input and CRC registers never hold
+a flit under a stall and only the buffer can. A credit freed in the check
+cycle is loaded into the ``rx_credit`` output register at the same edge as
+the buffer write. A REQ flit with write slots keeps its credit until the
+WDATA flit of its last write slot is checked, which costs one more credit in
+a stream of such flits, and the credit kept for ACK and RETRY flits carries
+no sequenced flit. The pool is made up as follows.
 
 .. table:: Receive credit loop
    :widths: auto
@@ -167,17 +184,21 @@ hold a flit under a stall and only the buffer can.
    ``rx_credit`` output register        1
    Emulator turnaround                  2
    Input register                       1
-   CRC stages 1 and 2                   2
-   Buffer write                         1
-   Loop                                 7
-   Pool (``RX_CREDITS``), 1 of margin   8
+   CRC stages 1 and 2 with the check    2
+   Loop                                 6
+   REQ flit waiting for its WDATA       1
+   Credit kept for ACK and RETRY        1
+   Pool (``RX_CREDITS``)                8
    ===================================  ======
 
-With 8 credits the port takes one flit per cycle without a gap. After the
-link logic leaves reset the emulator end holds no credit, and the port grants
-its whole pool with 8 ``rx_credit`` pulses. On the transmit side every
-``tx_credit`` pulse gives the port one credit, and every flit sent costs one.
-The port holds no transmit credit after reset.
+With 8 credits the port takes one flit per cycle without a gap, with no cycle
+to spare for REQ flits of one write slot, each followed by its WDATA flit.
+After the link logic leaves reset the emulator end holds no credit, and the
+port grants its whole pool with 8 ``rx_credit`` pulses. On the transmit side
+every cycle in which ``tx_credit`` is high gives the port one credit, and
+every flit sent costs one. The transmit credit count is 8 bits wide and
+saturates, as the Muang-CXL Interface, section "Flit format", states. The port holds no transmit credit
+after reset.
 
 Address map
 ===========

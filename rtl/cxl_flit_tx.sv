@@ -38,19 +38,43 @@ module cxl_flit_tx (
     // ------------------------------------------------------------------------
 
     logic       credit_in;
-    logic [6:0] credit_count;
-    logic       credit_available;
+    logic [7:0] credit_count;
+    logic       credit_full;
+    logic       held_one;
+    logic       held_two;
+    logic       credit_one;
+    logic       credit_two;
+    logic       credit_gain;
+    logic       credit_spend;
     logic       send;
 
-    assign credit_available = credit_in | (credit_count != 7'd0);
+    // The count saturates at 255. A pulse that finds it full is lost.
+    // Whether one and two credits are held is kept in flops beside the
+    // count, so that the arbiter reads no comparator.
+    assign credit_full  = credit_count == 8'hFF;
+    assign credit_gain  = credit_in & ~send & ~credit_full;
+    assign credit_spend = send & ~credit_in;
+    assign credit_one   = credit_in | held_one;
+    assign credit_two   = held_two | (credit_in & held_one);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credit_in    <= 1'b0;
-            credit_count <= 7'd0;
+            credit_count <= 8'd0;
+            held_one     <= 1'b0;
+            held_two     <= 1'b0;
         end else begin
-            credit_in    <= tx_credit;
-            credit_count <= credit_count + 7'(credit_in) - 7'(send);
+            credit_in <= tx_credit;
+
+            if (credit_gain) begin
+                credit_count <= credit_count + 8'd1;
+                held_one     <= 1'b1;
+                held_two     <= held_one;
+            end else if (credit_spend) begin
+                credit_count <= credit_count - 8'd1;
+                held_one     <= |credit_count[7:1];
+                held_two     <= (|credit_count[7:2]) | (&credit_count[1:0]);
+            end
         end
     end
 
@@ -137,6 +161,7 @@ module cxl_flit_tx (
     logic [5:0] acked_next;
     logic [5:0] outstanding;
     logic [5:0] ack_distance;
+    logic       ack_taken;
     logic       window_open;
     logic       select_response;
 
@@ -145,7 +170,8 @@ module cxl_flit_tx (
     assign outstanding  = next_seq - acked_seq - 6'd1;
     assign window_open  = outstanding != WINDOW;
     assign ack_distance = peer_ack_seq - acked_seq;
-    assign acked_next   = (peer_ack_valid & (ack_distance <= outstanding)) ? peer_ack_seq : acked_seq;
+    assign ack_taken    = peer_ack_valid & (ack_distance <= outstanding);
+    assign acked_next   = ack_taken ? peer_ack_seq : acked_seq;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -170,8 +196,15 @@ module cxl_flit_tx (
     logic       select_replay;
     logic       retry_request;
     logic       select_retry;
+    logic       select_ack;
+    logic       ack_answer;
     logic [5:0] replay_first;
     logic [5:0] next_seq_after;
+    logic [5:0] replay_position;
+    logic [5:0] ack_after;
+    logic       ack_covers_current;
+    logic       ack_covers_following;
+    logic       ack_moves_replay;
     logic       stage_a_valid;
     logic       stage_a_write;
     logic       stage_b_write;
@@ -184,21 +217,37 @@ module cxl_flit_tx (
     // be written yet.
     assign replay_ready = replay_active & ~stage_a_write & ~stage_b_write;
 
+    // Acknowledgement during a replay. Both outcomes of the replay select
+    // are compared, so the select only picks one at the end.
+    assign replay_position      = replay_seq - acked_seq - 6'd1;
+    assign ack_after            = peer_ack_seq + 6'd1;
+    assign ack_covers_current   = replay_position < ack_distance;
+    assign ack_covers_following = (replay_seq - acked_seq) < ack_distance;
+    assign ack_moves_replay     = ack_taken & (select_replay ? ack_covers_following : ack_covers_current);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             replay_active <= 1'b0;
             replay_seq    <= 6'd0;
             replay_pulse  <= 1'b0;
             retry_request <= 1'b0;
+            ack_answer    <= 1'b0;
         end else begin
             if (peer_retry_valid) begin
                 replay_active <= replay_first != next_seq_after;
                 replay_seq    <= replay_first;
+            end else if (replay_active & ack_moves_replay) begin
+                replay_active <= ack_after != next_seq;
+                replay_seq    <= ack_after;
             end else if (select_replay) begin
                 replay_active <= (replay_seq + 6'd1) != next_seq;
                 replay_seq    <= replay_seq + 6'd1;
             end
 
+            // A RETRY with nothing to replay is answered by an ACK flit
+            // ahead of new responses, because the flit it asks about may
+            // have been a lost ACK.
+            ack_answer    <= (peer_retry_valid & (replay_first == next_seq_after)) | (ack_answer & ~select_ack);
             replay_pulse  <= peer_retry_valid;
             retry_request <= rx_retry_send | (retry_request & ~select_retry);
         end
@@ -212,7 +261,6 @@ module cxl_flit_tx (
     logic [2:0] ack_age;
     logic       ack_pending;
     logic       ack_due;
-    logic       select_ack;
 
     assign ack_pending = rx_ack_seq != ack_sent;
     assign ack_due     = ack_pending & (ack_age == ACK_DELAY);
@@ -235,10 +283,12 @@ module cxl_flit_tx (
     // Arbiter
     // ------------------------------------------------------------------------
 
-    assign select_replay   = credit_available & replay_ready;
-    assign select_retry    = credit_available & ~replay_ready & retry_request;
-    assign select_response = credit_available & ~replay_active & ~retry_request & response_present & window_open;
-    assign select_ack      = credit_available & ~replay_ready & ~retry_request & ~select_response & ack_due;
+    // A sequenced flit needs two credits and an ACK or RETRY one. The last
+    // credit is kept for the flits that let the other end drain.
+    assign select_replay   = credit_two & replay_ready;
+    assign select_retry    = credit_one & ~select_replay & retry_request;
+    assign select_response = credit_two & ~replay_active & ~retry_request & ~ack_answer & response_present & window_open;
+    assign select_ack      = credit_one & ~select_replay & ~retry_request & ~select_response & (ack_due | ack_answer);
     assign send            = select_replay | select_retry | select_response | select_ack;
 
     assign queue_push = rsp_valid & ~(select_response & queue_empty);
