@@ -597,6 +597,9 @@ module muang_cxl_tb;
     int           port_acks         = 0;
     logic [5:0]   port_last_ack     = 6'd63;
 
+    // Last transmit credit and replays of acknowledged flits
+    int           last_credit_flits = 0;
+
     // Stream statistics
     longint       measure_first     = -1;
     longint       measure_last      = -1;
@@ -768,12 +771,19 @@ module muang_cxl_tb;
         logic [5:0]   ack;
         logic [511:0] payload;
         logic [5:0]   sent_span;
+        logic         sequenced;
+        int           held;
 
-        kind    = flit[543:540];
-        seq     = flit[539:534];
-        ack     = flit[533:528];
-        payload = flit[527:16];
+        kind      = flit[543:540];
+        seq       = flit[539:534];
+        ack       = flit[533:528];
+        payload   = flit[527:16];
+        sequenced = kind >= KIND_RD_OK && kind <= KIND_WR_ERR;
         port_flits = port_flits + 1;
+
+        // A credit pulsed in the last cycle cannot have paid for this flit,
+        // so it is left out of what the port held when it chose the flit.
+        held = port_credits - int'(tx_credit);
 
         // Every flit costs the port one transmit credit
         port_credits = port_credits - 1;
@@ -788,6 +798,15 @@ module muang_cxl_tb;
             return;
         end
 
+        // The last transmit credit is kept for ACK and RETRY flits
+        if (sequenced && held < 2) begin
+            last_credit_flits = last_credit_flits + 1;
+            if (last_credit_flits == 1) begin
+                report($sformatf("port sent sequenced flit %0d (kind %h) on its last transmit credit (at most %0d held), which is kept for ACK and RETRY",
+                                 seq, kind, held));
+            end
+        end
+
         // An ACK flit carries an acknowledgement that no earlier flit did
         if (kind == KIND_ACK && ack == port_last_ack) begin
             report($sformatf("ACK flit repeats acknowledgement %0d, already carried by the port's previous flit", ack));
@@ -797,7 +816,7 @@ module muang_cxl_tb;
         // Flits taken as corrupted on the way: none of their fields are
         // used, and a RETRY starts unless one is pending.
         if ((kind == KIND_RETRY && drop_port_retry)
-            || (kind >= KIND_RD_OK && kind <= KIND_WR_ERR && drop_port_flits > 0 && seq == rx_expected)) begin
+            || (sequenced && drop_port_flits > 0 && seq == rx_expected)) begin
             if (kind == KIND_RETRY) begin
                 drop_port_retry = 1'b0;
                 port_retry_cycle.push_back(link_cycle);
@@ -915,7 +934,10 @@ module muang_cxl_tb;
                 ack_owed_cycles = ack_owed_cycles + 1;
             end
 
-            // Choose the next flit towards the port
+            // Choose the next flit towards the port. A sequenced flit needs
+            // two credits, because the last one is kept for ACK and RETRY
+            // flits, which a receive buffer full of sequenced flits may be
+            // waiting for.
             sending = 1'b0;
             good    = 1'b1;
             flit    = '0;
@@ -931,7 +953,7 @@ module muang_cxl_tb;
                     retry_injected = 1'b0;
                     sending        = 1'b1;
                     retries_sent   = retries_sent + 1;
-                end else if (replay_active) begin
+                end else if (replay_active && rx_credits >= 2) begin
                     flit          = make_flit(tx_kind[replay_seq], replay_seq, current_ack(), tx_payload[replay_seq]);
                     replay_seq    = replay_seq + 6'd1;
                     replay_active = (replay_seq != tx_next_seq);
@@ -944,7 +966,7 @@ module muang_cxl_tb;
                     flit          = make_flit(KIND_RESERVED, 6'd0, current_ack(), fresh_data());
                     reserved_next = 1'b0;
                     sending       = 1'b1;
-                end else if (send_queue.size() > 0 && unacked < 6'd62
+                end else if (send_queue.size() > 0 && unacked < 6'd62 && rx_credits >= 2
                              && (send_queue[0].kind != KIND_REQ
                                  || link_cycle - last_request_sent >= longint'(request_interval))) begin
                     entry = send_queue.pop_front();
@@ -1597,6 +1619,9 @@ module muang_cxl_tb;
         $display("run %s seed %0d: %0d requests, %0d responses (%0d errors), %0d flits sent, %0d received, %0d duplicates, %0d port RETRY, %0d trace cycles, %0d ring frames",
                  test_name, seed, request_count, responses_seen, errors_seen, flits_sent, port_flits,
                  duplicates_seen, port_retries, u_trace.checked, ring_frames);
+        if (last_credit_flits > 1) begin
+            $display("%0d sequenced flits in all on the port's last transmit credit", last_credit_flits);
+        end
         verdict();
     endtask
 
@@ -2276,12 +2301,13 @@ module muang_cxl_tb;
         starved = 0;
         for (int i = 0; i < 300; i++) begin
             cycles(1);
-            if (rx_credits == 0) begin
+            if (rx_credits <= 1) begin
                 starved = starved + 1;
             end
         end
         if (starved < 200) begin
-            report($sformatf("tracker full but the emulator held credits in %0d of 300 cycles", 300 - starved));
+            report($sformatf("tracker full but the emulator held credits for sequenced flits in %0d of 300 cycles",
+                             300 - starved));
         end
         wait_idle(8000);
 
