@@ -586,6 +586,7 @@ module muang_cxl_tb;
     logic         retry_injected    = 1'b0;
     int           drop_port_flits   = 0;
     logic         drop_port_retry   = 1'b0;
+    logic         corrupt_retry     = 1'b0;
     int           crc_errors_sent   = 0;
     int           retries_sent      = 0;
     int           port_retries      = 0;
@@ -599,6 +600,8 @@ module muang_cxl_tb;
 
     // Last transmit credit and replays of acknowledged flits
     int           last_credit_flits = 0;
+    int           port_replays      = 0;
+    logic [5:0]   port_next_seq     = 6'd0;
 
     // Stream statistics
     longint       measure_first     = -1;
@@ -659,6 +662,8 @@ module muang_cxl_tb;
         port_last_ack   = 6'd63;
         corrupt_next    = 0;
         drop_port_flits = 0;
+        port_next_seq   = 6'd0;
+        corrupt_retry   = 1'b0;
         #0.001;
         if (rx_credit || tx_valid) begin
             report("rx_credit or tx_valid high after rst_link_n was asserted");
@@ -807,6 +812,15 @@ module muang_cxl_tb;
             end
         end
 
+        // New flits and replays
+        if (sequenced) begin
+            if (seq == port_next_seq) begin
+                port_next_seq = port_next_seq + 6'd1;
+            end else begin
+                port_replays = port_replays + 1;
+            end
+        end
+
         // An ACK flit carries an acknowledgement that no earlier flit did
         if (kind == KIND_ACK && ack == port_last_ack) begin
             report($sformatf("ACK flit repeats acknowledgement %0d, already carried by the port's previous flit", ack));
@@ -947,12 +961,14 @@ module muang_cxl_tb;
                     flit         = make_flit(KIND_RETRY, 6'd0, current_ack(), '0);
                     retry_wanted = 1'b0;
                     sending      = 1'b1;
-                    retries_sent = retries_sent + 1;
+                    if (corrupt_retry) begin
+                        corrupt_retry = 1'b0;
+                        good          = 1'b0;
+                    end
                 end else if (retry_injected) begin
                     flit           = make_flit(KIND_RETRY, 6'd0, current_ack(), '0);
                     retry_injected = 1'b0;
                     sending        = 1'b1;
-                    retries_sent   = retries_sent + 1;
                 end else if (replay_active && rx_credits >= 2) begin
                     flit          = make_flit(tx_kind[replay_seq], replay_seq, current_ack(), tx_payload[replay_seq]);
                     replay_seq    = replay_seq + 6'd1;
@@ -1008,6 +1024,9 @@ module muang_cxl_tb;
                     ack_sent = flit[533:528];
                     if (!ack_frozen && flit[533:528] == rx_expected - 6'd1) begin
                         ack_owed = 1'b0;
+                    end
+                    if (flit[543:540] == KIND_RETRY) begin
+                        retries_sent = retries_sent + 1;
                     end
                 end else begin
                     flit[0]         = ~flit[0];
@@ -1518,6 +1537,13 @@ module muang_cxl_tb;
         u_host.w_ready_percent  = w;
         u_host.r_gap_percent    = r_gap;
         u_host.b_gap_percent    = b_gap;
+    endfunction
+
+    // Receive buffer of the emulator, which bounds the transmit credits it
+    // gives. A smaller buffer takes effect as flits leave it.
+    function automatic void set_receive_buffer(input int size);
+        buffer_free = buffer_free + size - buffer_size;
+        buffer_size = size;
     endfunction
 
     // Random phase inside a cycle of the given clock
@@ -2230,6 +2256,8 @@ module muang_cxl_tb;
         int sent_before;
         int credits_before;
         int starved;
+        int retries_before;
+        int replays_before;
 
         start_up(64'h0000_0001_0000_0000);
         set_host_latency(4, 8, 4, 8);
@@ -2310,6 +2338,38 @@ module muang_cxl_tb;
                              300 - starved));
         end
         wait_idle(8000);
+
+        // Two link errors under load. A response is lost and so is the
+        // emulator's RETRY for it, while 40 flits of reads of 8 cached lines
+        // follow. The port's window fills and the tracker and receive buffer
+        // fill behind it, so the repeated RETRY must find the reserved
+        // credit. The emulator's receive buffer of 64 drains slowly, so the
+        // port also runs down to its last transmit credit.
+        set_host_latency(4, 8, 4, 8);
+        set_host_ready(100, 100, 100, 0, 0);
+        for (int i = 0; i < 8; i++) begin
+            add_read(hot_line(i));
+        end
+        wait_idle(2000);
+        set_receive_buffer(64);
+        release_min       = 100;
+        release_max       = 200;
+        retries_before    = retries_sent;
+        replays_before    = port_replays;
+        drop_port_flits   = 1;
+        corrupt_retry     = 1'b1;
+        for (int i = 0; i < 160; i++) begin
+            add_read(hot_line(i % 8));
+        end
+        wait_idle(20000);
+        $display("two link errors: %0d RETRY flits reached the port, %0d flits replayed", retries_sent - retries_before,
+                 port_replays - replays_before);
+        if (retries_sent == retries_before || port_replays == replays_before) begin
+            report("two link errors: the repeated RETRY brought no replay");
+        end
+        release_min = 1;
+        release_max = 3;
+        set_receive_buffer(32);
 
         // W held off for a while
         set_host_latency(5, 20, 5, 20);
