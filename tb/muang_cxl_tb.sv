@@ -2258,6 +2258,7 @@ module muang_cxl_tb;
         int starved;
         int retries_before;
         int replays_before;
+        int waited;
 
         start_up(64'h0000_0001_0000_0000);
         set_host_latency(4, 8, 4, 8);
@@ -2381,6 +2382,38 @@ module muang_cxl_tb;
         flush_flit();
         cycles(500);
         u_host.hold_wready_low = 1'b0;
+        wait_idle(4000);
+
+        // 128 and then 300 transmit credits held by an idle port. The port
+        // may count fewer than it is given, so only that it keeps sending
+        // is checked.
+        set_receive_buffer(128);
+        waited = 0;
+        while (port_credits < 128 && waited < 400) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        cycles(10);
+        add_read(hot_line(11));
+        flush_flit();
+        waited = 0;
+        while ((traffic_pending() || expected.size() > 0) && waited < 300) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        if (expected.size() > 0) begin
+            report($sformatf("read unanswered after %0d cycles, with %0d transmit credits given to the idle port",
+                             waited, port_credits));
+        end
+        set_receive_buffer(300);
+        waited = 0;
+        while (port_credits < 300 && waited < 400) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        cycles(10);
+        hit_stream(60, 0);
+        mixed_traffic(200, 30, 0);
         finish_run();
     endtask
 
