@@ -12,6 +12,12 @@ module muang_cxl_tb;
     localparam int         RETRY_TIMEOUT  = 256;
     localparam int         TRACKER_DEPTH  = 32;
 
+    // A flit that leaves this many cycles after an acknowledgement or RETRY
+    // was driven was chosen after the port took it. The receive path (input
+    // register, two CRC stages, check) and the transmit path (two CRC stages,
+    // output register) add up to seven cycles, and the rest is margin.
+    localparam int         ACK_TURN_CYCLES = 12;
+
     localparam logic [3:0] KIND_REQ       = 4'h1;
     localparam logic [3:0] KIND_WDATA     = 4'h2;
     localparam logic [3:0] KIND_ACK       = 4'h4;
@@ -599,9 +605,13 @@ module muang_cxl_tb;
     logic [5:0]   port_last_ack     = 6'd63;
 
     // Last transmit credit and replays of acknowledged flits
+    int           grant_percent     = 100;
+    int           grant_limit       = 1 << 30;
     int           last_credit_flits = 0;
+    int           acked_replays     = 0;
     int           port_replays      = 0;
     logic [5:0]   port_next_seq     = 6'd0;
+    longint       acked_at [64];
 
     // Stream statistics
     longint       measure_first     = -1;
@@ -618,6 +628,7 @@ module muang_cxl_tb;
             tx_payload[i] = '0;
             rx_kind[i]    = '0;
             rx_payload[i] = '0;
+            acked_at[i]   = -1;
         end
     end
 
@@ -664,6 +675,9 @@ module muang_cxl_tb;
         drop_port_flits = 0;
         port_next_seq   = 6'd0;
         corrupt_retry   = 1'b0;
+        foreach (acked_at[i]) begin
+            acked_at[i] = -1;
+        end
         #0.001;
         if (rx_credit || tx_valid) begin
             report("rx_credit or tx_valid high after rst_link_n was asserted");
@@ -812,12 +826,21 @@ module muang_cxl_tb;
             end
         end
 
-        // New flits and replays
+        // New flits and replays. A replay must skip every flit whose
+        // acknowledgement the port has taken.
         if (sequenced) begin
             if (seq == port_next_seq) begin
                 port_next_seq = port_next_seq + 6'd1;
+                acked_at[seq] = -1;
             end else begin
                 port_replays = port_replays + 1;
+                if (acked_at[seq] >= 0 && link_cycle - acked_at[seq] > longint'(ACK_TURN_CYCLES)) begin
+                    acked_replays = acked_replays + 1;
+                    if (acked_replays == 1) begin
+                        report($sformatf("port replayed flit %0d %0d cycles after the emulator acknowledged it",
+                                         seq, link_cycle - acked_at[seq]));
+                    end
+                end
             end
         end
 
@@ -1021,6 +1044,9 @@ module muang_cxl_tb;
                 rx_credits = rx_credits - 1;
                 flits_sent = flits_sent + 1;
                 if (good) begin
+                    for (logic [5:0] number = ack_sent + 6'd1; number != flit[533:528] + 6'd1; number++) begin
+                        acked_at[number] = link_cycle;
+                    end
                     ack_sent = flit[533:528];
                     if (!ack_frozen && flit[533:528] == rx_expected - 6'd1) begin
                         ack_owed = 1'b0;
@@ -1063,7 +1089,8 @@ module muang_cxl_tb;
                 void'(slot_release.pop_front());
                 buffer_free = buffer_free + 1;
             end
-            if (link_up && buffer_free > 0 && !credit_hold && link_cycle - link_up_cycle >= longint'(grant_delay)) begin
+            if (link_up && buffer_free > 0 && !credit_hold && link_cycle - link_up_cycle >= longint'(grant_delay)
+                && port_credits < grant_limit && (grant_percent >= 100 || chance(grant_percent))) begin
                 tx_credit    <= 1'b1;
                 buffer_free  = buffer_free - 1;
                 port_credits = port_credits + 1;
@@ -1647,6 +1674,9 @@ module muang_cxl_tb;
                  duplicates_seen, port_retries, u_trace.checked, ring_frames);
         if (last_credit_flits > 1) begin
             $display("%0d sequenced flits in all on the port's last transmit credit", last_credit_flits);
+        end
+        if (acked_replays > 1) begin
+            $display("%0d replayed flits in all that the port had seen acknowledged", acked_replays);
         end
         verdict();
     endtask
@@ -2240,6 +2270,44 @@ module muang_cxl_tb;
             end
         end
         wait_idle(4000);
+
+        // RETRY flits with nothing lost during a hit stream, with transmit
+        // credit scarce (at most 4 held, a pulse on 30% of cycles). The
+        // emulator's acknowledgements overtake the replays they start.
+        grant_percent = 30;
+        grant_limit   = 4;
+        duplicates_before = duplicates_seen;
+        for (int round = 0; round < 12; round++) begin
+            for (int i = 0; i < 16; i++) begin
+                add_read(hot_line(pick(0, 63)));
+            end
+            flush_flit();
+            cycles(pick(20, 60));
+            retry_injected = 1'b1;
+        end
+        wait_idle(8000);
+
+        // The same with 20 flits held unacknowledged, then the RETRY and
+        // right behind it the acknowledgement of all 20
+        ack_frozen_value = current_ack();
+        ack_frozen       = 1'b1;
+        for (int i = 0; i < 20; i++) begin
+            add_read(hot_line(pick(0, 63)));
+        end
+        flush_flit();
+        waited = 0;
+        while ((traffic_pending() || expected.size() > 0) && waited < 2000) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        retry_injected = 1'b1;
+        cycles(1);
+        ack_frozen = 1'b0;
+        ack_owed   = 1'b1;
+        wait_idle(4000);
+        $display("RETRY under scarce credit: %0d duplicates", duplicates_seen - duplicates_before);
+        grant_percent = 100;
+        grant_limit   = 1 << 30;
 
         // Counters on the ring
         cycles(200);
