@@ -592,6 +592,7 @@ module muang_cxl_tb;
     logic         retry_injected    = 1'b0;
     int           drop_port_flits   = 0;
     logic         drop_port_retry   = 1'b0;
+    logic         drop_port_ack     = 1'b0;
     logic         corrupt_retry     = 1'b0;
     int           crc_errors_sent   = 0;
     int           retries_sent      = 0;
@@ -612,6 +613,7 @@ module muang_cxl_tb;
     int           port_replays      = 0;
     logic [5:0]   port_next_seq     = 6'd0;
     longint       acked_at [64];
+    longint       retry_answer_due[$];
 
     // Stream statistics
     longint       measure_first     = -1;
@@ -673,8 +675,10 @@ module muang_cxl_tb;
         port_last_ack   = 6'd63;
         corrupt_next    = 0;
         drop_port_flits = 0;
+        drop_port_ack   = 1'b0;
         port_next_seq   = 6'd0;
         corrupt_retry   = 1'b0;
+        retry_answer_due.delete();
         foreach (acked_at[i]) begin
             acked_at[i] = -1;
         end
@@ -844,19 +848,32 @@ module muang_cxl_tb;
             end
         end
 
-        // An ACK flit carries an acknowledgement that no earlier flit did
+        // An ACK flit carries an acknowledgement that no earlier flit did,
+        // unless it answers a RETRY that had nothing to replay. Any other
+        // flit chosen after a RETRY arrived stands in for that answer.
         if (kind == KIND_ACK && ack == port_last_ack) begin
-            report($sformatf("ACK flit repeats acknowledgement %0d, already carried by the port's previous flit", ack));
+            if (retry_answer_due.size() == 0) begin
+                report($sformatf("ACK flit repeats acknowledgement %0d, already carried by the port's previous flit", ack));
+            end else begin
+                void'(retry_answer_due.pop_front());
+            end
+        end else begin
+            while (retry_answer_due.size() > 0 && link_cycle - retry_answer_due[0] > longint'(ACK_TURN_CYCLES)) begin
+                void'(retry_answer_due.pop_front());
+            end
         end
         port_last_ack = ack;
 
         // Flits taken as corrupted on the way: none of their fields are
         // used, and a RETRY starts unless one is pending.
         if ((kind == KIND_RETRY && drop_port_retry)
+            || (kind == KIND_ACK && drop_port_ack)
             || (sequenced && drop_port_flits > 0 && seq == rx_expected)) begin
             if (kind == KIND_RETRY) begin
                 drop_port_retry = 1'b0;
                 port_retry_cycle.push_back(link_cycle);
+            end else if (kind == KIND_ACK) begin
+                drop_port_ack = 1'b0;
             end else begin
                 drop_port_flits = drop_port_flits - 1;
             end
@@ -1053,6 +1070,7 @@ module muang_cxl_tb;
                     end
                     if (flit[543:540] == KIND_RETRY) begin
                         retries_sent = retries_sent + 1;
+                        retry_answer_due.push_back(link_cycle);
                     end
                 end else begin
                     flit[0]         = ~flit[0];
@@ -2116,7 +2134,7 @@ module muang_cxl_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // retry: CRC errors, replays, the 63-flit window and a lost RETRY
+    // retry: CRC errors, replays, the 63-flit window, a lost RETRY and ACK
     // ------------------------------------------------------------------------
 
     task automatic run_retry();
@@ -2312,6 +2330,48 @@ module muang_cxl_tb;
         // Counters on the ring
         cycles(200);
         check_counters();
+
+        // The port's only ACK is lost with nothing left to replay. From a
+        // link reset with no transmit credit, 62 flits of empty slots fill
+        // the emulator's window, a read waits behind them, and one credit
+        // pays for the ACK. The emulator's RETRY must bring that ACK again.
+        credit_hold = 1'b1;
+        pulse_reset(1'b1, 1'b0, 1'b0, RESET_NS);
+        wait_link_up(3000);
+        for (int i = 0; i < 4 * 62; i++) begin
+            add_empty();
+        end
+        waited = 0;
+        while (tx_next_seq != 6'd62 && waited < 2000) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        add_read(hot_line(1));
+        flush_flit();
+        cycles(20);
+        retries_before = retries_sent;
+        set_receive_buffer(1);
+        drop_port_ack = 1'b1;
+        credit_hold   = 1'b0;
+        waited = 0;
+        while (drop_port_ack && waited < 200) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        if (drop_port_ack) begin
+            report("no ACK flit from the port on its one transmit credit after 62 flits");
+        end
+        set_receive_buffer(32);
+        waited = 0;
+        while (tx_acked != 6'd61 && waited < 3 * RETRY_TIMEOUT) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        if (tx_acked != 6'd61) begin
+            report($sformatf("lost ACK: after %0d RETRY flits in %0d cycles the port still acknowledges %0d, 61 was accepted",
+                             retries_sent - retries_before, waited, tx_acked));
+        end
+        wait_idle(2000);
         finish_run();
     endtask
 
