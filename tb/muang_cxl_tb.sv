@@ -12,6 +12,12 @@ module muang_cxl_tb;
     localparam int         RETRY_TIMEOUT  = 256;
     localparam int         TRACKER_MAX    = 48;
 
+    // A flit that leaves this many cycles after an acknowledgement or RETRY
+    // was driven was chosen after the port took it. The receive path (input
+    // register, two CRC stages, check) and the transmit path (two CRC stages,
+    // output register) add up to seven cycles, and the rest is margin.
+    localparam int         ACK_TURN_CYCLES = 12;
+
     localparam logic [3:0] KIND_REQ       = 4'h1;
     localparam logic [3:0] KIND_WDATA     = 4'h2;
     localparam logic [3:0] KIND_ACK       = 4'h4;
@@ -586,6 +592,8 @@ module muang_cxl_tb;
     logic         retry_injected    = 1'b0;
     int           drop_port_flits   = 0;
     logic         drop_port_retry   = 1'b0;
+    logic         drop_port_ack     = 1'b0;
+    logic         corrupt_retry     = 1'b0;
     int           crc_errors_sent   = 0;
     int           retries_sent      = 0;
     int           port_retries      = 0;
@@ -596,6 +604,16 @@ module muang_cxl_tb;
     int           port_flits        = 0;
     int           port_acks         = 0;
     logic [5:0]   port_last_ack     = 6'd63;
+
+    // Last transmit credit and replays of acknowledged flits
+    int           grant_percent     = 100;
+    int           grant_limit       = 1 << 30;
+    int           last_credit_flits = 0;
+    int           acked_replays     = 0;
+    int           port_replays      = 0;
+    logic [5:0]   port_next_seq     = 6'd0;
+    longint       acked_at [64];
+    longint       retry_answer_due[$];
 
     // Stream statistics
     longint       measure_first     = -1;
@@ -612,6 +630,7 @@ module muang_cxl_tb;
             tx_payload[i] = '0;
             rx_kind[i]    = '0;
             rx_payload[i] = '0;
+            acked_at[i]   = -1;
         end
     end
 
@@ -656,6 +675,13 @@ module muang_cxl_tb;
         port_last_ack   = 6'd63;
         corrupt_next    = 0;
         drop_port_flits = 0;
+        drop_port_ack   = 1'b0;
+        port_next_seq   = 6'd0;
+        corrupt_retry   = 1'b0;
+        retry_answer_due.delete();
+        foreach (acked_at[i]) begin
+            acked_at[i] = -1;
+        end
         #0.001;
         if (rx_credit || tx_valid) begin
             report("rx_credit or tx_valid high after rst_link_n was asserted");
@@ -768,12 +794,19 @@ module muang_cxl_tb;
         logic [5:0]   ack;
         logic [511:0] payload;
         logic [5:0]   sent_span;
+        logic         sequenced;
+        int           held;
 
-        kind    = flit[543:540];
-        seq     = flit[539:534];
-        ack     = flit[533:528];
-        payload = flit[527:16];
+        kind      = flit[543:540];
+        seq       = flit[539:534];
+        ack       = flit[533:528];
+        payload   = flit[527:16];
+        sequenced = kind >= KIND_RD_OK && kind <= KIND_WR_ERR;
         port_flits = port_flits + 1;
+
+        // A credit pulsed in the last cycle cannot have paid for this flit,
+        // so it is left out of what the port held when it chose the flit.
+        held = port_credits - int'(tx_credit);
 
         // Every flit costs the port one transmit credit
         port_credits = port_credits - 1;
@@ -788,19 +821,59 @@ module muang_cxl_tb;
             return;
         end
 
-        // An ACK flit carries an acknowledgement that no earlier flit did
+        // The last transmit credit is kept for ACK and RETRY flits
+        if (sequenced && held < 2) begin
+            last_credit_flits = last_credit_flits + 1;
+            if (last_credit_flits == 1) begin
+                report($sformatf("port sent sequenced flit %0d (kind %h) on its last transmit credit (at most %0d held), which is kept for ACK and RETRY",
+                                 seq, kind, held));
+            end
+        end
+
+        // New flits and replays. A replay must skip every flit whose
+        // acknowledgement the port has taken.
+        if (sequenced) begin
+            if (seq == port_next_seq) begin
+                port_next_seq = port_next_seq + 6'd1;
+                acked_at[seq] = -1;
+            end else begin
+                port_replays = port_replays + 1;
+                if (acked_at[seq] >= 0 && link_cycle - acked_at[seq] > longint'(ACK_TURN_CYCLES)) begin
+                    acked_replays = acked_replays + 1;
+                    if (acked_replays == 1) begin
+                        report($sformatf("port replayed flit %0d %0d cycles after the emulator acknowledged it",
+                                         seq, link_cycle - acked_at[seq]));
+                    end
+                end
+            end
+        end
+
+        // An ACK flit carries an acknowledgement that no earlier flit did,
+        // unless it answers a RETRY that had nothing to replay. Any other
+        // flit chosen after a RETRY arrived stands in for that answer.
         if (kind == KIND_ACK && ack == port_last_ack) begin
-            report($sformatf("ACK flit repeats acknowledgement %0d, already carried by the port's previous flit", ack));
+            if (retry_answer_due.size() == 0) begin
+                report($sformatf("ACK flit repeats acknowledgement %0d, already carried by the port's previous flit", ack));
+            end else begin
+                void'(retry_answer_due.pop_front());
+            end
+        end else begin
+            while (retry_answer_due.size() > 0 && link_cycle - retry_answer_due[0] > longint'(ACK_TURN_CYCLES)) begin
+                void'(retry_answer_due.pop_front());
+            end
         end
         port_last_ack = ack;
 
         // Flits taken as corrupted on the way: none of their fields are
         // used, and a RETRY starts unless one is pending.
         if ((kind == KIND_RETRY && drop_port_retry)
-            || (kind >= KIND_RD_OK && kind <= KIND_WR_ERR && drop_port_flits > 0 && seq == rx_expected)) begin
+            || (kind == KIND_ACK && drop_port_ack)
+            || (sequenced && drop_port_flits > 0 && seq == rx_expected)) begin
             if (kind == KIND_RETRY) begin
                 drop_port_retry = 1'b0;
                 port_retry_cycle.push_back(link_cycle);
+            end else if (kind == KIND_ACK) begin
+                drop_port_ack = 1'b0;
             end else begin
                 drop_port_flits = drop_port_flits - 1;
             end
@@ -915,7 +988,10 @@ module muang_cxl_tb;
                 ack_owed_cycles = ack_owed_cycles + 1;
             end
 
-            // Choose the next flit towards the port
+            // Choose the next flit towards the port. A sequenced flit needs
+            // two credits, because the last one is kept for ACK and RETRY
+            // flits, which a receive buffer full of sequenced flits may be
+            // waiting for.
             sending = 1'b0;
             good    = 1'b1;
             flit    = '0;
@@ -925,13 +1001,15 @@ module muang_cxl_tb;
                     flit         = make_flit(KIND_RETRY, 6'd0, current_ack(), '0);
                     retry_wanted = 1'b0;
                     sending      = 1'b1;
-                    retries_sent = retries_sent + 1;
+                    if (corrupt_retry) begin
+                        corrupt_retry = 1'b0;
+                        good          = 1'b0;
+                    end
                 end else if (retry_injected) begin
                     flit           = make_flit(KIND_RETRY, 6'd0, current_ack(), '0);
                     retry_injected = 1'b0;
                     sending        = 1'b1;
-                    retries_sent   = retries_sent + 1;
-                end else if (replay_active) begin
+                end else if (replay_active && rx_credits >= 2) begin
                     flit          = make_flit(tx_kind[replay_seq], replay_seq, current_ack(), tx_payload[replay_seq]);
                     replay_seq    = replay_seq + 6'd1;
                     replay_active = (replay_seq != tx_next_seq);
@@ -944,7 +1022,7 @@ module muang_cxl_tb;
                     flit          = make_flit(KIND_RESERVED, 6'd0, current_ack(), fresh_data());
                     reserved_next = 1'b0;
                     sending       = 1'b1;
-                end else if (send_queue.size() > 0 && unacked < 6'd62
+                end else if (send_queue.size() > 0 && unacked < 6'd62 && rx_credits >= 2
                              && (send_queue[0].kind != KIND_REQ
                                  || link_cycle - last_request_sent >= longint'(request_interval))) begin
                     entry = send_queue.pop_front();
@@ -983,9 +1061,16 @@ module muang_cxl_tb;
                 rx_credits = rx_credits - 1;
                 flits_sent = flits_sent + 1;
                 if (good) begin
+                    for (logic [5:0] number = ack_sent + 6'd1; number != flit[533:528] + 6'd1; number++) begin
+                        acked_at[number] = link_cycle;
+                    end
                     ack_sent = flit[533:528];
                     if (!ack_frozen && flit[533:528] == rx_expected - 6'd1) begin
                         ack_owed = 1'b0;
+                    end
+                    if (flit[543:540] == KIND_RETRY) begin
+                        retries_sent = retries_sent + 1;
+                        retry_answer_due.push_back(link_cycle);
                     end
                 end else begin
                     flit[0]         = ~flit[0];
@@ -1022,7 +1107,8 @@ module muang_cxl_tb;
                 void'(slot_release.pop_front());
                 buffer_free = buffer_free + 1;
             end
-            if (link_up && buffer_free > 0 && !credit_hold && link_cycle - link_up_cycle >= longint'(grant_delay)) begin
+            if (link_up && buffer_free > 0 && !credit_hold && link_cycle - link_up_cycle >= longint'(grant_delay)
+                && port_credits < grant_limit && (grant_percent >= 100 || chance(grant_percent))) begin
                 tx_credit    <= 1'b1;
                 buffer_free  = buffer_free - 1;
                 port_credits = port_credits + 1;
@@ -1498,6 +1584,13 @@ module muang_cxl_tb;
         u_host.b_gap_percent    = b_gap;
     endfunction
 
+    // Receive buffer of the emulator, which bounds the transmit credits it
+    // gives. A smaller buffer takes effect as flits leave it.
+    function automatic void set_receive_buffer(input int size);
+        buffer_free = buffer_free + size - buffer_size;
+        buffer_size = size;
+    endfunction
+
     // Random phase inside a cycle of the given clock
     task automatic random_phase(input real period);
         #(period * real'(pick(1, 999)) / 1000.0);
@@ -1614,6 +1707,12 @@ module muang_cxl_tb;
         $display("run %s seed %0d: %0d requests, %0d responses (%0d errors), %0d flits sent, %0d received, %0d duplicates, %0d port RETRY, %0d trace cycles, %0d ring frames",
                  test_name, seed, request_count, responses_seen, errors_seen, flits_sent, port_flits,
                  duplicates_seen, port_retries, u_trace.checked, ring_frames);
+        if (last_credit_flits > 1) begin
+            $display("%0d sequenced flits in all on the port's last transmit credit", last_credit_flits);
+        end
+        if (acked_replays > 1) begin
+            $display("%0d replayed flits in all that the port had seen acknowledged", acked_replays);
+        end
         verdict();
     endtask
 
@@ -2099,7 +2198,7 @@ module muang_cxl_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // retry: CRC errors, replays, the 63-flit window and a lost RETRY
+    // retry: CRC errors, replays, the 63-flit window, a lost RETRY and ACK
     // ------------------------------------------------------------------------
 
     task automatic run_retry();
@@ -2254,9 +2353,89 @@ module muang_cxl_tb;
         end
         wait_idle(4000);
 
+        // RETRY flits with nothing lost during a hit stream, with transmit
+        // credit scarce (at most 4 held, a pulse on 30% of cycles). The
+        // emulator's acknowledgements overtake the replays they start.
+        grant_percent = 30;
+        grant_limit   = 4;
+        duplicates_before = duplicates_seen;
+        for (int round = 0; round < 12; round++) begin
+            for (int i = 0; i < 16; i++) begin
+                add_read(hot_line(pick(0, 63)));
+            end
+            flush_flit();
+            cycles(pick(20, 60));
+            retry_injected = 1'b1;
+        end
+        wait_idle(8000);
+
+        // The same with 20 flits held unacknowledged, then the RETRY and
+        // right behind it the acknowledgement of all 20
+        ack_frozen_value = current_ack();
+        ack_frozen       = 1'b1;
+        for (int i = 0; i < 20; i++) begin
+            add_read(hot_line(pick(0, 63)));
+        end
+        flush_flit();
+        waited = 0;
+        while ((traffic_pending() || expected.size() > 0) && waited < 2000) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        retry_injected = 1'b1;
+        cycles(1);
+        ack_frozen = 1'b0;
+        ack_owed   = 1'b1;
+        wait_idle(4000);
+        $display("RETRY under scarce credit: %0d duplicates", duplicates_seen - duplicates_before);
+        grant_percent = 100;
+        grant_limit   = 1 << 30;
+
         // Counters on the ring
         cycles(200);
         check_counters();
+
+        // The port's only ACK is lost with nothing left to replay. From a
+        // link reset with no transmit credit, 62 flits of empty slots fill
+        // the emulator's window, a read waits behind them, and one credit
+        // pays for the ACK. The emulator's RETRY must bring that ACK again.
+        credit_hold = 1'b1;
+        pulse_reset(1'b1, 1'b0, 1'b0, RESET_NS);
+        wait_link_up(3000);
+        for (int i = 0; i < 4 * 62; i++) begin
+            add_empty();
+        end
+        waited = 0;
+        while (tx_next_seq != 6'd62 && waited < 2000) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        add_read(hot_line(1));
+        flush_flit();
+        cycles(20);
+        retries_before = retries_sent;
+        set_receive_buffer(1);
+        drop_port_ack = 1'b1;
+        credit_hold   = 1'b0;
+        waited = 0;
+        while (drop_port_ack && waited < 200) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        if (drop_port_ack) begin
+            report("no ACK flit from the port on its one transmit credit after 62 flits");
+        end
+        set_receive_buffer(32);
+        waited = 0;
+        while (tx_acked != 6'd61 && waited < 3 * RETRY_TIMEOUT) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        if (tx_acked != 6'd61) begin
+            report($sformatf("lost ACK: after %0d RETRY flits in %0d cycles the port still acknowledges %0d, 61 was accepted",
+                             retries_sent - retries_before, waited, tx_acked));
+        end
+        wait_idle(2000);
         finish_run();
     endtask
 
@@ -2269,6 +2448,9 @@ module muang_cxl_tb;
         int sent_before;
         int credits_before;
         int starved;
+        int retries_before;
+        int replays_before;
+        int waited;
 
         start_up(64'h0000_0001_0000_0000);
         set_host_latency(4, 8, 4, 8);
@@ -2340,14 +2522,47 @@ module muang_cxl_tb;
         starved = 0;
         for (int i = 0; i < 300; i++) begin
             cycles(1);
-            if (rx_credits == 0) begin
+            if (rx_credits <= 1) begin
                 starved = starved + 1;
             end
         end
         if (starved < 200) begin
-            report($sformatf("tracker full but the emulator held credits in %0d of 300 cycles", 300 - starved));
+            report($sformatf("tracker full but the emulator held credits for sequenced flits in %0d of 300 cycles",
+                             300 - starved));
         end
         wait_idle(8000);
+
+        // Two link errors under load. A response is lost and so is the
+        // emulator's RETRY for it, while 40 flits of reads of 8 cached lines
+        // follow. The port's window fills and the tracker and receive buffer
+        // fill behind it, so the repeated RETRY must find the reserved
+        // credit. The emulator's receive buffer of 64 drains slowly, so the
+        // port also runs down to its last transmit credit.
+        set_host_latency(4, 8, 4, 8);
+        set_host_ready(100, 100, 100, 0, 0);
+        for (int i = 0; i < 8; i++) begin
+            add_read(hot_line(i));
+        end
+        wait_idle(2000);
+        set_receive_buffer(64);
+        release_min       = 100;
+        release_max       = 200;
+        retries_before    = retries_sent;
+        replays_before    = port_replays;
+        drop_port_flits   = 1;
+        corrupt_retry     = 1'b1;
+        for (int i = 0; i < 160; i++) begin
+            add_read(hot_line(i % 8));
+        end
+        wait_idle(20000);
+        $display("two link errors: %0d RETRY flits reached the port, %0d flits replayed", retries_sent - retries_before,
+                 port_replays - replays_before);
+        if (retries_sent == retries_before || port_replays == replays_before) begin
+            report("two link errors: the repeated RETRY brought no replay");
+        end
+        release_min = 1;
+        release_max = 3;
+        set_receive_buffer(32);
 
         // W held off for a while
         set_host_latency(5, 20, 5, 20);
@@ -2359,6 +2574,38 @@ module muang_cxl_tb;
         flush_flit();
         cycles(500);
         u_host.hold_wready_low = 1'b0;
+        wait_idle(4000);
+
+        // 128 and then 300 transmit credits held by an idle port. The port
+        // may count fewer than it is given, so only that it keeps sending
+        // is checked.
+        set_receive_buffer(128);
+        waited = 0;
+        while (port_credits < 128 && waited < 400) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        cycles(10);
+        add_read(hot_line(11));
+        flush_flit();
+        waited = 0;
+        while ((traffic_pending() || expected.size() > 0) && waited < 300) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        if (expected.size() > 0) begin
+            report($sformatf("read unanswered after %0d cycles, with %0d transmit credits given to the idle port",
+                             waited, port_credits));
+        end
+        set_receive_buffer(300);
+        waited = 0;
+        while (port_credits < 300 && waited < 400) begin
+            cycles(1);
+            waited = waited + 1;
+        end
+        cycles(10);
+        hit_stream(60, 0);
+        mixed_traffic(200, 30, 0);
         finish_run();
     endtask
 
