@@ -37,7 +37,8 @@ include tests/test_modes/test_modes.mk
 # floorplan check both read the placed database and run side by side.
 CI_JOBS       ?= 4
 CI_EARLY_JOBS ?= $(THREADS)
-CI_TARGETS    := ci-function ci-sync-cases ci-tracker-pick ci-early ci-floorplan
+CI_TARGETS    := ci-function ci-sync-cases ci-tracker-pick ci-tracker-entries ci-reset-domains \
+                 ci-early ci-floorplan
 
 .PHONY: $(CI_TARGETS)
 
@@ -53,6 +54,14 @@ ci-sync-cases:
 # The tracker's tree pick proven equal to the one-hot pick it replaced
 ci-tracker-pick:
 	TRACKER_PICK_WORK=$(abspath $(BUILD))/tracker_pick tests/tracker_pick/run.sh
+
+# The bench at 32 and 48 tracker entries, and with reset crossing checks
+# bound into the RTL
+ci-tracker-entries:
+	TRACKER_ENTRIES_WORK=$(abspath $(BUILD))/tracker_entries tests/tracker_entries/run.sh
+
+ci-reset-domains:
+	RESET_DOMAINS_WORK=$(abspath $(BUILD))/reset_domains tests/reset_domains/run.sh
 
 ci-early: ci-place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/3_place_global.odb -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff/ci-early
