@@ -40,8 +40,8 @@ findings are listed below.
    DR-7   high      After a miss every waiting hit writes and reads the         A waiting hit reads the tag at lookup, holds its way and    ``+test=workload``, ``+test=completions``
                     single-port completion store, so hits fall to 0.5 flit a    reads the data at release. A fill meeting two held ways
                     cycle.                                                      is skipped.
-   DR-8   high      Four credits against a six-cycle loop give 0.67 flit a      Pool of 8 derived from the stated 7-cycle loop.             ``+test=workload``, ``+test=backpressure``
-                    cycle.
+   DR-8   high      Four credits against a six-cycle loop give 0.67 flit a      Pool of 8: a 6-cycle loop, one credit for a REQ flit        ``+test=workload``, ``+test=backpressure``
+                    cycle.                                                      waiting for its WDATA, one kept for ACK and RETRY.
    DR-9   high      LVT tree, controller and port driver give 360 to 400 ps     SLVT clock buffers and controller cells, LVT flops,         insertion-delay script
                     of insertion delay, over 350 ps.                            split 60, 120 and 170 ps.
    DR-10  medium    Slot 3 of a four-read flit leaves three cycles after slot   Macro pins driven from the request register, no repeater    ``+test=workload``

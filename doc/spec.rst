@@ -760,13 +760,14 @@ point not reached.
    ===============  =====================================================  ===========  ========
    Model            Size                                                   States       Time
    ===============  =====================================================  ===========  ========
-   Link messages    4 sequence numbers, window 3, 3 requests, 2 entries,   56.3 M       86 s
-                    2 credits each way
+   Link messages    4 sequence numbers, window 3, 3 requests, 2 entries,   20.0 M       191 s
+                    2 credits each way, the last kept for ACK and RETRY
    Tracker, 2 ways  3 entries, 2 lines in one set, 2 values, errors on     3.5 M        112 s
    Tracker, 1 way   as above with one way, so fills evict and skip         1.1 M        34 s
    ===============  =====================================================  ===========  ========
 
-Times are on eight threads, and each run is limited to five minutes.
+Times are on eight threads (the link messages model's on two), and each
+run is limited to five minutes.
 
 The message model has the emulator end and the port each send sequenced
 flits under a window, acknowledge and replay. Any flit in flight on either
