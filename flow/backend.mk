@@ -132,7 +132,7 @@ define view_session
 endef
 
 $(VIEWS_DIR)/views.hash: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/6_final.odb flow/abstract.tcl flow/views.tcl $(FLOW_SDCS),)
+	$(call stamp,$(FLOW_BUILD)/6_final.odb flow/abstract.tcl flow/views.tcl $(wildcard constraints/*.sdc),)
 
 # Abstract and parasitics, in one session
 $(VIEWS_DIR)/muang_cxl.spef: $(VIEWS_DIR)/views.hash

@@ -80,7 +80,9 @@ define stage
 endef
 
 FLOW_COMMON = flow/setup.tcl flow/libraries.tcl
-FLOW_SDCS   = $(wildcard constraints/*.sdc)
+# The stages read the functional constraints alone; the shift and capture
+# files are for sign-off and the views
+FLOW_SDCS   = $(FLOW_SDC) constraints/muang_cxl.sdc
 
 # Floorplan: outline, rows and tracks
 $(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/1_synth.v FORCE
