@@ -12,6 +12,18 @@ module clock_controller_tb;
     localparam realtime TEST_HALF  = 5.000;
     localparam int      CAPTURES   = 48;
 
+    // The capture constraints bound scan_enable's fall at three fast periods
+    // from the port, so no controller may launch sooner after the fall
+    // reaches its synchroniser
+    localparam int      LAG_CYCLES = 3;
+    localparam int      OFFSETS    = 10;
+
+`ifdef NETLIST
+    localparam int      SWEPT      = 0;
+`else
+    localparam int      SWEPT      = 2 * OFFSETS;
+`endif
+
     logic clk_link          = 1'b0;
     logic clk_host          = 1'b0;
     logic clk_test          = 1'b1;
@@ -26,6 +38,8 @@ module clock_controller_tb;
     integer failures = 0;
     integer captures = 0;
     integer seed     = 7;
+
+    realtime shortest_lag [0:1] = '{1.0e6, 1.0e6};
 
     // The latest scan_enable change before a rising edge of clk_test at the
     // ports, in ps. The RTL takes it up to the edge; the netlist needs the
@@ -221,19 +235,42 @@ module clock_controller_tb;
 `endif
     endtask
 
-    // scan_enable falls fall_lead before a rising edge of clk_test and rises
-    // rise_lead before the next one, or 4 ns into a high phase
+    // scan_enable falls fall_lead before a rising edge of clk_test, or with
+    // fast_offset at 0 or more, that long before a rising edge of the
+    // domain's fast clock. It rises rise_lead before the next clk_test edge,
+    // or 4 ns into a high phase.
     task automatic capture(input logic host, input realtime fall_lead, input realtime rise_lead,
-                           input logic rise_while_high);
+                           input logic rise_while_high, input realtime fast_offset);
         realtime link_spacing;
         realtime host_spacing;
         integer  link_want;
         integer  host_want;
+        realtime low_start;
+        realtime fall_time;
+        realtime period;
+        realtime lag;
+        string   lag_text;
 
         test_capture_host = host;
+        period = host ? 2.0 * HOST_HALF : 2.0 * LINK_HALF;
         @(negedge clk_test);
-        #(TEST_HALF - fall_lead);
+        low_start = $realtime;
+        if (fast_offset >= 0.0) begin
+            #1.0;
+            if (host) begin
+                @(posedge clk_host);
+            end
+            else begin
+                @(posedge clk_link);
+            end
+            #(period - fast_offset);
+            fall_lead = TEST_HALF - ($realtime - low_start);
+        end
+        else begin
+            #(TEST_HALF - fall_lead);
+        end
         scan_enable = 1'b0;
+        fall_time   = $realtime;
         clear_counts();
         @(posedge clk_test);
         if (rise_while_high) begin
@@ -267,9 +304,32 @@ module clock_controller_tb;
             $display("FAIL capture, host pulse spacing %0.3f ns", host_spacing);
             failures = failures + 1;
         end
-        $display("capture %2d %s  fall %5.3f rise %5.3f%s  link %0d host %0d pulses  spacing %5.3f ns",
+        lag_text = "";
+`ifndef NETLIST
+        // The RTL has no delays, so the first pulse at the root is the fast
+        // edge that launches it, and the port is the synchroniser's input
+        lag = (host ? u_host_monitor.fast_time[0] : u_link_monitor.fast_time[0]) - fall_time;
+        lag_text = $sformatf("  lag %5.3f ns", lag);
+        if ((host ? u_host_monitor.fast_edges : u_link_monitor.fast_edges) > 0) begin
+            if (lag < LAG_CYCLES * period - 0.0005 || lag > (LAG_CYCLES + 1) * period + 0.0005) begin
+                $display("FAIL capture, %s lag %5.3f ns, outside %0d to %0d fast periods",
+                         host ? "host" : "link", lag, LAG_CYCLES, LAG_CYCLES + 1);
+                failures = failures + 1;
+            end
+            if (fast_offset >= 0.0 && (lag < LAG_CYCLES * period + fast_offset - 0.0005
+                                       || lag > LAG_CYCLES * period + fast_offset + 0.0005)) begin
+                $display("FAIL capture, %s lag %5.3f ns with the fall %5.3f ns before an edge, expected %5.3f ns",
+                         host ? "host" : "link", lag, fast_offset, LAG_CYCLES * period + fast_offset);
+                failures = failures + 1;
+            end
+            if (lag < shortest_lag[host]) begin
+                shortest_lag[host] = lag;
+            end
+        end
+`endif
+        $display("capture %2d %s  fall %5.3f rise %5.3f%s  link %0d host %0d pulses  spacing %5.3f ns%s",
                  captures, host ? "host" : "link", fall_lead, rise_lead, rise_while_high ? " (high)" : "       ",
-                 u_link_monitor.fast_edges, u_host_monitor.fast_edges, host ? host_spacing : link_spacing);
+                 u_link_monitor.fast_edges, u_host_monitor.fast_edges, host ? host_spacing : link_spacing, lag_text);
 `ifdef NETLIST
         // At the flops every edge arrives, the last test edge included
         link_spacing = u_link_leaf_monitor.edge_time[1] - u_link_leaf_monitor.edge_time[0];
@@ -348,9 +408,25 @@ module clock_controller_tb;
                 rise_lead = latest + 0.001 * ($urandom(seed) % (4900 - latest_ps + 1));
                 seed      = seed + 1;
             end
-            capture(i % 2 == 1, fall_lead, rise_lead, i % 8 == 5);
+            capture(i % 2 == 1, fall_lead, rise_lead, i % 8 == 5, -1.0);
             check_shift(2);
         end
+
+`ifndef NETLIST
+        // Shortest lag: the fall 1 ps to 901 ps before an edge of the fast
+        // clock under test
+        for (int i = 0; i < 2 * OFFSETS; i++) begin
+            capture(i / OFFSETS, 0.0, latest, 1'b0, 0.001 + 0.1 * (i % OFFSETS));
+            check_shift(2);
+        end
+        $display("shortest lag: link %5.3f ns, host %5.3f ns, from the fall at the synchroniser to the first pulse",
+                 shortest_lag[0], shortest_lag[1]);
+        if (shortest_lag[0] > LAG_CYCLES * 2.0 * LINK_HALF + 0.0015
+                || shortest_lag[1] > LAG_CYCLES * 2.0 * HOST_HALF + 0.0015) begin
+            $display("FAIL shortest lag not reached");
+            failures = failures + 1;
+        end
+`endif
 
         // Back to functional mode
         test_mode = 1'b0;
@@ -359,7 +435,7 @@ module clock_controller_tb;
         test_clock_run = 1'b0;
         check_functional("functional after test");
 
-        if (failures == 0 && captures == CAPTURES) begin
+        if (failures == 0 && captures == CAPTURES + SWEPT) begin
             $display("CLOCK CONTROLLER PASS (%0d captures)", captures);
         end
         else begin
@@ -369,7 +445,7 @@ module clock_controller_tb;
     end
 
     initial begin
-        #5000;
+        #8000;
         $display("CLOCK CONTROLLER FAIL (watchdog)");
         $finish;
     end
