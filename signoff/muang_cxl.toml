@@ -185,7 +185,7 @@ reason = "in test mode the tester drives each reset past its synchroniser, only 
 [[crossing]]
 scheme = "static"
 from   = ["test_mode", "scan_enable", "test_capture_host"]
-reason = "test controls are set by the tester before a pattern and held through it"
+reason = "test_mode and test_capture_host are set by the tester before a pattern and held through it. scan_enable is lowered and raised inside every pattern, only in the low phase of clk_test and at least 3.0 ns before its rising edge, which the capture constraints hold at the ring registers and the controllers' select latches. The fast domains take no edge while it moves, because their pulse gates stay shut from the last shift edge until the sequencer's first pulse, three to four fast periods after the fall reaches the cxl_sync in its controller, and the capture constraints hold the fall's delay to every SE pin and clock gate within that lag. The rise comes after the capture pulse."
 
 # ----------------------------------------------------------------------------
 # Test-mode bench
