@@ -118,8 +118,9 @@ the same way.
 Modes and constraints
 =====================
 
-The mode is set by two ports that the tester holds through a pattern. The
-SDC and the timing models for each mode are listed below.
+The mode is set by ``test_mode``, which the tester holds through a pattern,
+and by ``scan_enable``, which it lowers for each capture (section "Test").
+The SDC and the timing models for each mode are listed below.
 
 .. table:: Modes
 
@@ -143,7 +144,8 @@ already holds all of this.
 The three models differ at the ports. In shift mode only the scan inputs
 have setup and hold arcs, and every output is launched by ``clk_test``. In
 capture mode the ring ports are timed against ``clk_test``,
-``test_capture_host`` has setup arcs to both fast clocks, and the handshake
+``test_capture_host`` has setup arcs to both fast clocks, ``scan_enable``
+has setup arcs to both fast clocks and to ``clk_test``, and the handshake
 outputs and the link and host resets differ from functional mode, because
 test mode bypasses the reset synchronisers.
 
@@ -161,16 +163,27 @@ crosses a clock domain. A pattern runs as follows.
    fast domains see no ``clk_test`` edge, and the selected domain's controller
    passes exactly two pulses of its fast clock, one period apart. The
    other domain gets none.
-#. Raise ``scan_enable`` one or more ``clk_test`` periods later, and shift
+#. Raise ``scan_enable`` in a later low phase of ``clk_test``, and shift
    the result out.
 
 ``scan_enable`` may change only while ``clk_test`` is low, and at least
-3.0 ns before ``clk_test`` rises. It reaches the controllers' select
-latches through the tree that drives every scan flop, up to 2.70 ns after
-``clk_test`` reaches them at SS in run 18's layout. A later change lets one
-more ``clk_test`` edge through to the chains and blocks one or both capture
-pulses. On run 18's netlist the pulses come right from 2.72 ns before the
-edge at SS and from 1.88 ns at FF (section "Not signed off").
+3.0 ns before ``clk_test`` rises, so the rise comes at least 8 ns after the
+fall. It reaches the controllers' select latches through the tree that
+drives every scan flop, up to 2.70 ns after ``clk_test`` reaches them at SS
+in run 18's layout. A later change lets one more ``clk_test`` edge through
+to the chains and blocks one or both capture pulses. On run 18's netlist
+the pulses come right from 2.72 ns before the edge at SS and from 1.88 ns
+at FF (section "Not signed off").
+
+The fall has no phase relation to ``clk_link`` or ``clk_host``. Each
+controller takes it through a two-flop synchroniser and passes its first
+pulse three to four fast periods after the fall reaches that synchroniser.
+The capture SDC therefore bounds the fall's delay from the port at 3.0 ns
+to every scan flop and clock gate, and at 2.0 ns to the controllers. The
+capture pulse then comes within 7.5 ns of the fall, clock insertion
+included, ahead of the rise. The fall reaches the synchronisers and the
+scan flops from the same port, so the chip's own delay to that port
+changes neither bound.
 
 Resets
 ======
