@@ -277,6 +277,12 @@ command = "tests/clock_controller/run.sh"
 says    = "capture, link pulses: 3, expected 2"
 
 [[fault]]
+name    = "short_capture_lag"
+patch   = "tests/cases/faults/short_capture_lag.patch"
+command = "tests/clock_controller/run.sh"
+says    = "outside 3 to 4 fast periods"
+
+[[fault]]
 name    = "sync_stage_on_chain"
 build   = "python3 tests/faults/sync_stage_on_chain.py build/flow/6_final.v"
 command = "make sync-check"
