@@ -18,11 +18,12 @@ foreach name {TRIAL_DB TRIAL_GUIDES} {
 read_db $::env(TRIAL_DB)
 source flow/setup.tcl
 
+# The reserves of flow/route.tcl
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.00
+set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
 
 global_route -congestion_iterations 5 -allow_congestion -verbose
