@@ -29,7 +29,7 @@ sign-off run; its DRC figure is the deck's count beyond the pending rows.
 Run 19's rows are trials of the tree builder's clustering on run 18's
 placement, each read at the clock-tree stage. Run 20 is ``make signoff``
 from a clean checkout; its databases are run 18's, byte for byte.
-Run 21's rows are trials of the tree's structure on run 18's placement, read at the clock-tree stage (hold was not read). Run 22 is the eco stage on run 18's routed database: its row is its own routed report (extracted, SS and FF loaded), after the third attempt. Run 24 takes run 23's clock-tree database through global route; its row is read after repair. Run 23 took the pick's age mask through the flow and stopped at global route: its overflow is that of 15 passes, and the stage's repair did not finish. Run 25 is a whole sign-off run of run 22's eco database; its slack leaves out the 1,959 nets that the eco stage left without wires (lvs and routing fail on them), its hold is shift mode's (functional hold -0.0017 ns at FF), and its area is run 18's. Run 26's placement row has ideal clocks; its worst path there is clk_host's (the AXI W output register behind host_wready), clk_link's is -0.0014 ns. Run 27 routed run 26's global-route database in detail: its first route row is the router's count when it was stopped during its ninth pass, not converging, and its second that of a routing of the same database that ended after four passes.
+Run 21's rows are trials of the tree's structure on run 18's placement, read at the clock-tree stage (hold was not read). Run 22 is the eco stage on run 18's routed database: its row is its own routed report (extracted, SS and FF loaded), after the third attempt. Run 24 takes run 23's clock-tree database through global route; its row is read after repair. Run 23 took the pick's age mask through the flow and stopped at global route: its overflow is that of 15 passes, and the stage's repair did not finish. Run 25 is a whole sign-off run of run 22's eco database; its slack leaves out the 1,959 nets that the eco stage left without wires (lvs and routing fail on them), its hold is shift mode's (functional hold -0.0017 ns at FF), and its area is run 18's. Run 26's placement row has ideal clocks; its worst path there is clk_host's (the AXI W output register behind host_wready), clk_link's is -0.0014 ns. Run 27 routed run 26's global-route database in detail: its first route row is the router's count when it was stopped during its ninth pass, not converging, and its second that of a routing of the same database that ended after four passes. Run 28 is run 26's netlist (synthesis of 40e7c88) with the completion store moved 21.6 um west; its placement row is after the placement stage's repair, with ideal clocks. Run 29 is the mended RTL of the port defects through the same flow.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off
 run, as ``signoff run --record`` wrote them (run 18).
 The hand-off views and the clock controllers' netlist simulation on run
@@ -99,6 +99,12 @@ The hand-off views and the clock controllers' netlist simulation on run
    26   pick trees             global route  -0.020     -0.47     -0.037  0         --      --          26_pick_tree
    27   pick trees             route         --         --        --      0         3,786   --          27_route_congestion
    27   pick trees             route         --         --        --      0         5,465   --          27_route_congestion
+   28   store 21.6 um west     placement     -0.001     -0.002    --      --        --      --          28_store_shift
+   28   store 21.6 um west     clock tree    -0.034     -2.1      +0.004  --        --      --          28_store_shift
+   28   store 21.6 um west     global route  -0.012     -0.037    -0.038  0         --      --          28_store_shift
+   29   port defect mends      placement     -0.003     -0.010    --      --        --      34,183      29_port_defects
+   29   port defect mends      clock tree    -0.016     -0.49     +0.004  --        --      --          29_port_defects
+   29   port defect mends      global route  -0.119     -5.73     -0.042  0         --      --          29_port_defects
    ===  =====================  ============  =========  ========  ======  ========  ======  ==========  ===============
 
 .. table:: Function and own-check runs
@@ -119,4 +125,9 @@ The hand-off views and the clock controllers' netlist simulation on run
         run 22's eco database         (1,959 open nets), rebuilt and record failed, 3 open
    26   ``tests/tracker_pick``        tree pick equal to 50654b5's one-hot pick (17,149      26_pick_tree
                                       points); bad copy refused
+   29   ``signoff run --only`` lock,  bench 18 of 18, lines 100.0%, branches 99.4%,          29_port_defects
+        design, bench, mutants,       mutants 30 of 30 and 19 of 20 (survivor
+        coverage                      ``u_tracker.sweep[5]`` stuck at 1)
+   29   ``crossings`` on the          14 of 14 items (40e7c88 with the narrowed entries:     29_port_defects
+        scan-stitched database        866 unlisted crossings from ``u_host_port.holding``)
    ===  ============================  =====================================================  ===============

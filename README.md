@@ -9,7 +9,7 @@ over a 256-bit AXI4 port on the south edge, which runs on an asynchronous
 edge, protected by a CRC and a 64-flit retry buffer. A 512-bit trace bus
 crosses the block from west to east in exactly two cycles, and a byte-wide
 register ring on its own clock configures it. The block holds 13 fakeram
-macros and about 86,000 synthesised cells.
+macros and about 91,000 synthesised cells.
 
 <img src="runs/18_routed.png" alt="Routed layout of run 18, drawn by flow/layout_image.py" width="420">
 
@@ -25,21 +25,24 @@ same layout with `make signoff` from a clean checkout and got the same
 figures. Run 25 signed off run 22's eco database of that layout (SIGNOFF
 FAIL): it found 1,959 nets that the eco route had left without wires, so
 its timing figures leave those nets out. Later runs changed the RTL and the
-flow and have not yet reached sign-off (run 23 stopped at global route, run
-24 got its netlist through global route, run 26 takes the tree pick
-through global route, and run 27 found that this layout does not route
-in detail: the router was stopped in its ninth pass with 3,786
-violations, removing 5 to 8% a pass). Figures that rest on the fakeram views are estimates,
+flow and have not yet reached sign-off. Run 27 found that the tree pick's
+layout (run 26) does not route in detail, with 95% of the router's
+violations at the completion store's top corners; run 28 moved the store
+21.6 um west, off the data field's corners, and took that floorplan through
+global route without overflow. Run 29 takes the mended RTL of nine port
+defects (the RTL freeze paragraph below) through the same flow; it has not
+been routed in detail or signed off, so no figure below is of it unless
+its row says so. Figures that rest on the fakeram views are estimates,
 because those views have typical timing only.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Read-hit stream | at least 1000 flits per 1000 cycles | 1000 | bench, workload | 50654b5 |
-| Read-hit latency | at most 13 link cycles | 13 (slot 3; slot 0 takes 10) | bench, workload | 50654b5 |
-| Bench runs | all pass | 18 of 18 sign-off bench items; test-mode bench 2 of 2 (run 17) | sign-off `--only` on the RTL | 50654b5 |
-| Mutants, main bench alone | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95% (19 of 20) | sign-off `--only` on the RTL | 50654b5 |
-| Coverage, main bench alone | 90% lines and branches | 99.8% lines, 99.4% branches | sign-off `--only` on the RTL | 50654b5 |
-| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.063 ns, 217 endpoints on the tracker's pick; outputs -0.0007 ns (sign-off). Run 25 (sign-off of the eco database, 1,959 nets without wires): -0.069 ns, 68 endpoints. Clock-tree stage: pick path -0.048 ns (run 18), -0.037 ns (run 23), -0.013 ns with the tree pick (run 26). Run 26 after global-route repair: -0.020 ns, 68 endpoints, the pick -0.0025 ns | 18; 25; 23; 26 | 0b9696f; 4e6fd78; 50654b5; 1233998 |
+| Read-hit stream | at least 1000 flits per 1000 cycles | 1000 | bench, workload | a285f3d |
+| Read-hit latency | at most 13 link cycles | 13 (slot 3; slot 0 takes 10) | bench, workload | a285f3d |
+| Bench runs | all pass | 18 of 18 sign-off bench items (run 29); test-mode bench 2 of 2 (run 17) | sign-off `--only` on the RTL | a285f3d |
+| Mutants, main bench alone | 85% of 30, 70% of 20 control | 100% (30 of 30), 95% (19 of 20; survivor `u_tracker.sweep[5]` stuck at 1, see Known weaknesses) | sign-off `--only` on the RTL | a285f3d |
+| Coverage, main bench alone | 90% lines and branches | 100.0% lines, 99.4% branches | sign-off `--only` on the RTL | a285f3d |
+| Setup at SS, func, 1.0 GHz | slack at least 0 | -0.063 ns, 217 endpoints on the tracker's pick; outputs -0.0007 ns (sign-off). Run 25 (sign-off of the eco database, 1,959 nets without wires): -0.069 ns, 68 endpoints. Clock-tree stage: pick path -0.048 ns (run 18), -0.037 ns (run 23), -0.013 ns with the tree pick (run 26). Run 26 after global-route repair: -0.020 ns, 68 endpoints, the pick -0.0025 ns. Run 29: clock-tree stage -0.016 ns, global-route stage -0.119 ns (TNS -5.73 ns) on its closing report, after its repair had reached -0.006 ns before the last incremental route | 18; 25; 23; 26; 29 | 0b9696f; 4e6fd78; 50654b5; 1233998; e2037d0 |
 | Trial placement | WNS no worse than -0.050 ns | -0.004 ns (run 08); run 18 -0.017 ns, run 23 -0.027 ns | 08, 18, 23 | 0b9696f, 50654b5 |
 | Hold | slack at least 0 | -0.037 ns at FF, 602 endpoints; -0.033 ns at TT, -0.026 ns at SS. Run 25, after the eco stage: -0.0017 ns at FF, 4 endpoints (1,959 nets without wires) | 18; 25 | 0b9696f; 4e6fd78 |
 | Setup and hold in shift and capture | met | capture as func; shift hold -0.037 ns at FF inside the transmit entries' chains, removal -0.010 ns at FF | 18 | 0b9696f |
@@ -50,9 +53,9 @@ because those views have typical timing only.
 | SLVT share | at most 25% of cells | 7.3% of 107,458 cells | 18 | 0b9696f |
 | Static IR drop | at most 3% per rail | passed sign-off's ir items | 18 | 0b9696f |
 | Power | reported | 119.7 mW | 18 | 0b9696f |
-| Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count), 107,458 in the final database; run 23: 86,293 synthesised; run 26: 90,658 synthesised | 18; 23; 26 | 0b9696f; 50654b5; 1233998 |
+| Cells | about 50,000 planned, ceiling 100,000 | 86,846 synthesised (sign-off's count), 107,458 in the final database; run 23: 86,293 synthesised; run 26: 90,658 synthesised; run 29: 91,060 synthesised | 18; 23; 26; 29 | 0b9696f; 50654b5; 1233998; a285f3d |
 | Outline | 4:3, 53% at the floorplan; die 59,280 to 59,300 um2 | core 278.64 x 208.98 um, 0.531; die 280.80 x 211.14 um, 59,288 um2 | 08 | fixed at RTL freeze |
-| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23's netlist: 71 overflow after 15 global passes with run 18's flow; none after 11 with run 24's global-route stage. Run 26 (tree pick): no overflow after 22 passes, none after repair. Run 27, detailed routing of run 26's database: 3,786 violations when stopped in the ninth pass (run 18: none after eight), on M2 to M4 where the guides outnumber the tracks | 18; 24; 26; 27 | 0b9696f; b7ef562; 1233998 |
+| Routing | M1 to M7, no overflow, DRC clean | run 18: no overflow, no violation after seven detailed passes, routing, drc and lvs pass. Run 23's netlist: 71 overflow after 15 global passes with run 18's flow; none after 11 with run 24's global-route stage. Run 26 (tree pick): no overflow after 22 passes, none after repair. Run 27, detailed routing of run 26's database: 3,786 violations when stopped in the ninth pass (run 18: none after eight), on M2 to M4 where the guides outnumber the tracks. Run 28 (store 21.6 um west): no overflow after 11 passes, and a detailed-routing trial with 11,038 violations after pass 2 (run 27: 12,778). Run 29: no overflow after 13 passes, not routed in detail | 18; 24; 26; 27; 28; 29 | 0b9696f; b7ef562; 1233998; 28305fd; e2037d0 |
 
 Closed: lock, size, placement, structure, design, grid, bench, equiv,
 coverage, crossings, lvs, power, parasitics, corners, macros, rtl, gatesim,
@@ -75,8 +78,22 @@ and e5b2b0f, 1233998 and be90ddd make the pick a tree of two-way choices
 that carries each entry's data with it (run 18's sign-off report and run
 24's global route, setup into `u_tracker.pick_line_q`). That change is the
 same function: `tests/tracker_pick/run.sh` (in CI) proves the tracker
-equal, register for register, to the tracker of 50654b5, and fails on a
+equal, register for register, to its one-hot reference, and fails on a
 copy whose tree prefers the upper half's data.
+
+Nine defects found at the ports were mended next, each against a test
+that failed before the mend (run 29's record gives each test and its
+failure): be4b48a holds a read's match-cycle lookup while the youngest
+older entry of its line waits (two host reads of one line), e4f7b3e and
+25cc336 empty the line cache when a window base is loaded, 6d18e0f
+saturates the transmit credit count at 255, c009235 and 69d0fbf keep each
+end's last credit for ACK and RETRY and shorten the receive credit loop to
+6 cycles, 765bb6e answers a RETRY with nothing to replay by an ACK,
+13b7c96 moves a replay past the flits that an acknowledgement covers,
+8a80ef2 sizes the pick trees for 24 to 48 entries, and 18ec859 passes each
+fast domain's reset level through a cxl_sync in the domain that uses it as
+data. 3ead048 times `scan_enable`'s fall in capture mode. The tracker's
+proof reference took the same read-probe hold and cache flush port.
 
 The runs since the last whole sign-off run, each with its record in
 `runs/`:
@@ -92,6 +109,8 @@ The runs since the last whole sign-off run, each with its record in
 | 25 | a whole sign-off run of run 22's eco database (run 18's netlist; side branch `run25`, commit 4e6fd78) | SIGNOFF FAIL, 23 passed. lvs, routing and parasitics fail on 1,959 open nets: the nets that the eco repair had created got no guides and no wires (the eco stage's own routed report had timed them without wires). With that caveat: setup -68.8 ps on the pick (68 endpoints), hold -1.7 ps at FF (4), slew misses 15 at SS. Cause fixed in the eco stage (c618b18): guides made in the repair session, and a count of nets without wires that fails the stage |
 | 26 | the tracker's pick as trees of two-way choices (1233998, with the logic that be90ddd keeps; the same function as before, proven in CI) through global route | clock-tree stage: the pick -12.9 ps on 3 flops (run 23: -36.6 ps). Global route without overflow (22 extra passes); after repair -20.1 ps setup (TNS -0.47 ns, 68 endpoints: tracker entry state, the host W output register, the pick -2.5 ps on one flop) against run 24's -148 ps, and -36.8 ps hold on scan SI paths (the eco stage's); 14 first-stage SI pins one delay cell short; detailed routing not started |
 | 27 | detailed routing of run 26's global-route database (synthesis of 1233998), 14 threads, flow of 206f175 | stopped in the ninth pass after 3 h 45 min with 3,786 violations (run 18: none after eight passes), each pass removing 5 to 8%. The global router's guides outnumber the tracks in 1.5 (M2) to 5.7 (M6) times as many cells as in run 18, and a second routing that stopped after four passes (5,465 violations) puts 95% of its violations at the completion store's two top corners, in the gap under the data field (83% at the east corner), where runs 23 and 24 met global-route overflow. The eco route now routes every net again from its guides (206f175), since routing beside kept wires stopped on DRT-1231 in every eco route tried |
+| 28 | the completion store moved 21.6 um west of centre, off the data field's corners, with run 18's global-route reserves on M4 and M6, on run 26's netlist (synthesis of 40e7c88), through global route, and a detailed-routing trial | placement with its repair -1.3 ps (centred: -47.8 ps); a quick global route of the placement without overflow (centred: 164); the global-route stage without overflow after 11 extra passes (run 26: 22), setup -11.9 ps after repair; detailed routing at 7 threads: 56,381, 13,722 and 11,038 violations after passes 0 to 2 (run 27: 64,251, 15,293, 12,778; run 18: 46,884, 6,568, 4,487), and 3,853 left at 70% of pass 3 when this was written |
+| 29 | the mended RTL of the nine port defects (a285f3d) through the flow with run 28's floorplan (flow of e2037d0) | synthesis 91,060 cells; placement -3.5 ps; clock-tree stage -15.6 ps setup, +4.1 ps hold; global route without overflow after 13 extra passes, setup -118.8 ps (TNS -5.73 ns) on the stage's closing report against -6.3 ps at the end of its repair, hold -42.5 ps (for the eco stage); the stage first stopped on a new synchroniser with no shift-mode path (mended in e2037d0); not routed in detail |
 
 The hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF for
 each mode, netlist, SPEF and an integration SDC per mode) are built and
@@ -122,7 +141,10 @@ the synchroniser first-stage check on its good and bad test netlists
 (`tests/sync_first_stage/run.sh` on `tests/cases/sync_first_stage/`) and
 the proof that the tracker's tree pick equals the one-hot pick of 50654b5
 (`tests/tracker_pick/run.sh`, about four minutes on one core, which must
-also refuse a bad copy) beside the flow through global placement, which stops on an unconstrained
+also refuse a bad copy), the bench built at 48 and 32 tracker entries
+(`tests/tracker_entries/run.sh`, about six minutes) and the bench with
+reset crossing checks bound into the RTL (`tests/reset_domains/run.sh`,
+about three minutes), beside the flow through global placement, which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply. Then `signoff run --early` and the floorplan and scan
 check run side by side on the placed database. The parts are make targets
@@ -196,7 +218,9 @@ input, as its run record says.
 
 | Check | Command | Last result |
 |---|---|---|
-| Clock controllers: exactly two capture pulses one period apart, in both domains | `tests/clock_controller/run.sh` | pass (run 20: 48 captures) |
+| Clock controllers: exactly two capture pulses one period apart, in both domains, the first three to four fast periods after `scan_enable` falls | `tests/clock_controller/run.sh` | pass (run 29: 68 captures, shortest lag 3.001 ns on clk_link and 3.007 ns on clk_host) |
+| The bench at 48 and 32 tracker entries, with a lone first read and write from three start states | `tests/tracker_entries/run.sh` (CI) | pass on the RTL of run 29; failed at 48 before 8a80ef2 |
+| Levels from the other fast domain's reset change only at an edge of the clock that takes them as data | `tests/reset_domains/run.sh` (CI) | pass on the RTL of run 29; failed before 18ec859 (`host_down` 36 changes off clk_link's edges, `link_up_host` 30 off clk_host's) |
 | The same on the final netlist, with the routed delays, at the root and at a flop of each domain | `make controller-netlist` | pass on run 18's final netlist at SS and FF with `scan_enable` 3.0 ns before `clk_test` rises; fails with it 2.71 ns or less before at SS (pending row `scan_enable_lead`) |
 | Four-state reset: no control output unknown after reset, first read answered | `tests/four_state/run.sh` | pass on the RTL of 2e2b97d |
 | Scan shift through every chain of the netlist | `make scan-shift` | pass on run 18's and run 20's final netlist: 16 chains, 214,160 bits |
@@ -207,7 +231,7 @@ input, as its run record says.
 
 ### Planted faults
 
-Sign-off's `faults` check plants one fault for each own check in a copy of
+Sign-off's `faults` check plants at least one fault for each own check in a copy of
 the project and expects that check to fail on it. The faults are the
 `[[fault]]` entries of `signoff/muang_cxl.toml`, with their patches in
 `tests/cases/faults/` and the scripts that damage a built database or
@@ -227,8 +251,49 @@ database of commit 50654b5, and all six were caught there.
 |---|---|---|---|
 | `credit_pool_reset` | four-state reset | the receive credit count left out of the link reset | yes, on the RTL: `unknown control output` after reset, then `FAIL: no rx_credit within 200 cycles of reset` |
 | `three_capture_pulses` | clock controllers | a capture window one fast cycle too long | yes: `FAIL capture, link pulses: 3, expected 2` and the same for clk_host |
+| `short_capture_lag` | clock controllers | a one-flop `scan_enable` synchroniser, so the first pulse comes one fast cycle sooner | yes, on the RTL: 88 failures, the first `FAIL capture, link lag 2.501 ns, outside 3 to 4 fast periods` |
 | `sync_stage_on_chain` | synchroniser first stages | a first stage stitched in front of a chain flop in the final netlist | yes, on a netlist written from run 18's final database: two breaches at `u_config_ring.u_count_ack_sync.meta` |
 | `scan_enable_tied_low` | scan shift | SE of flop 100 of chain 5 tied low in the final netlist | yes, on a netlist written from run 18's final database: `SCAN SHIFT FAIL: 11737 of 214160 bits wrong`, the first errors at `scan_out[5]` |
 | `host_root_delay` | clock report | delay cells in place of both clk_host tree roots in the final database | yes, on run 18's final database: `FAIL func clk_host insertion 409.5 ps` against 344.9 ps clean, and the same in capture |
 | `macro_turned` | floorplan and scan | the west macro of data pair 0 turned from MY to R0 in the placed database | yes, on the placed database that `make ci-place` built at commit 50654b5: `FAIL macro pair data0 is oriented R0 R0, not MY R0` |
 
+## Known weaknesses
+
+These were found by reasoning or by probes and are not mended or not
+tested:
+
+- A ring reset that lands on the edge that finishes a WINDOW_BASE_HI write
+  can clear the held base but not the request level, so the link side
+  would load a base that was never written. No RTL simulation can show the
+  race; clearing the held data one ring edge after the request would mend it.
+- A link reset during a counter handshake can reload the held count while
+  the ring side copies it, so one read of CRC_ERRORS or REPLAYS can show a
+  mixed value. The counters are diagnostic.
+- The port cannot enforce the emulator's reserve credit: an emulator that
+  spends its last credit on a REQ flit can still deadlock the link.
+- The bench's checks of replays and of repeated ACKs allow the port 12
+  cycles to act on an incoming acknowledgement or RETRY; the documents give
+  no such latency. The last-credit check uses an upper bound of the port's
+  credits, so it can miss a breach while a credit is still in the port's
+  pipeline.
+- The committed message model is too small to reach the deadlock that the
+  reserve credit mends, and the tracker model holds the specification's
+  wait rule, not the design's inherited wait, so it cannot see the double
+  host read (a scratch copy with the inherited wait found it, and passed
+  after the mend).
+- The capture-mode bounds on `scan_enable` leave clock latency out, which
+  assumes that every fast register is clocked no earlier than its
+  controller's synchroniser; `scan_enable` reaches its SE pins through a
+  chain of about 28 buffers (2.22 ns at placement against 3.0 ns), so
+  routed wire can take most of the margin.
+- Mutant `u_tracker.sweep[5]` stuck at 1 survives the main bench (run 29).
+  It ends a lost write of entry 0 one cycle early when the host side goes
+  down, and every port trace of the twelve runs is the same with it. The
+  specification fixes the order of the error responses of lost entries,
+  not their cycle, so no check written from it can catch the mutant.
+- A tag read in the cycle of an invalidation does not see it (the bypass
+  covers the previous cycle's clear only), so a fill that starts in the
+  cycle in which a write hit ends with an error, in the same set, can take
+  the valid way by LRU instead of the invalidated one. It costs a later
+  miss, never wrong data, against the interface's rule that a fill takes an
+  invalid unheld way. Found by reading the RTL; not simulated.
