@@ -94,10 +94,33 @@ threads). Violations after each pass:
    0      56,381      64,251      46,884
    1      13,722      15,293       6,568
    2      11,038      12,778       4,487
+   3       4,393       5,465         116
+   4       3,558       4,925           8
 
-Pass 3 had 3,853 violations left at 70% of its windows when this record
-was written (03:45, run 27 ended that pass at 5,465). The first passes
-remove less than run 18's did, so moving the store relieves the corners
-that stopped run 27 but does not yet bring the design back to run 18's
-routability; where the remaining violations lie will be read from the
-router's report once it ends. The routing goes on beside run 29.
+The counts fall no faster than run 27's did: the store's move relieves the
+corners that stopped run 27 by about a fifth, not down to run 18's
+routability. The router writes where its violations lie only when it
+ends, so they were read instead from the guides of the global-route
+database, counted in 20 um squares over all layers
+(``scripts/guide_demand.py``'s reader, a script in a scratch folder):
+
+.. code-block:: text
+
+   square (um)              cells over their tracks
+   x 140-160, y 60-80       838
+   x 160-180, y 40-60       764
+   x 160-180, y 60-80       737
+   x  60- 80, y 40-60       736
+   x 180-200, y 40-60       404
+
+The worst squares are now those around the store's new east corner
+(x = 157 um) and east of it under the field's opening, and at its new west
+corner. On the placed database the same squares were far lighter (the
+quick global route's east corner window x 137 to 177 um, y 40 to 80 um:
+M3 122 and M4 14 cells over, against 735 and 483 on the global-route
+database). Between the two, the global-route stage's corridor clearing
+moved 1,323 cells out of an 18 by 30 um window at the east corner and 803
+at the west one, into the squares beside them, and repair added 1,532
+buffers. The clearing was written for the pinch where a store corner met a
+data macro corner, which the move has removed; a global-route stage
+without it is the next trial.

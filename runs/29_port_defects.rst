@@ -142,12 +142,23 @@ endpoints (the worst at ``u_tracker.entry_write_wait_q[14]``) and ended at
 -6.3 ps on 2, but the stage's closing report, read after the last
 incremental global route, gives -118.8 ps and a TNS of -5.73 ns (run 28:
 -11.9 ps on both). Which paths the last route made slower was not read
-before this record was written.
+before the first version of this record was written. The worst path
+(``u_tracker.late_hit_q[11]`` to ``entry_write_wait_q[14]``, read on the
+stage's database with its own global-route parasitics) spends 163.5 ps on
+its last wire (32 fF), 130.9 ps at an AND3x4 output and 170.9 ps at an
+OAI22x1, and its capture clock is 56.6 ps earlier than its launch clock.
+The guides of this database put the most cells over their tracks in the
+same squares as run 28's (x 140 to 180 um, y 40 to 80 um: 1,091, 1,078 and
+996 cells), where the corridor clearing moved 1,445 cells.
 
 On the second pass the probe listed 46 first stages and the stage put 78
 delay cells on 23 of them; the two config-ring synchronisers stay short in
 shift mode (-184.7 and -183.6 ps need eight cells, six fit their
 functional setup slack), as in earlier runs.
+
+The placed layout (``make layout-image``, ``runs/29_placed.png``) shows the
+completion store pair under the west half of the data field's middle
+opening.
 
 Not done
 ========
