@@ -123,4 +123,9 @@ moved 1,323 cells out of an 18 by 30 um window at the east corner and 803
 at the west one, into the squares beside them, and repair added 1,532
 buffers. The clearing was written for the pinch where a store corner met a
 data macro corner, which the move has removed; a global-route stage
-without it is the next trial.
+without it is the next trial (run 29's record: the hot squares halve).
+
+The routing went on: 3,073, 2,334, 2,078 and 1,905 violations after
+passes 5 to 8 (run 27: 4,646, 4,413, 4,035 and 3,786 at 80% of pass 8),
+each pass taking about 20 minutes at 7 threads. It had not ended when the
+session closed, so its report and database are not part of this record.

@@ -160,6 +160,46 @@ The placed layout (``make layout-image``, ``runs/29_placed.png``) shows the
 completion store pair under the west half of the data field's middle
 opening.
 
+Trial: global route without the corridor clearing
+=================================================
+
+Run 28's guides put the global-route databases' worst squares where the
+corridor clearing had moved its cells, so the global-route stage was run
+again on this run's clock-tree database with the ``clear_corridors`` call
+left out (a scratch checkout of e2037d0, the stage script run directly at
+8 threads, beside run 28's routing):
+
+.. code-block:: text
+
+                                      with clearing     without
+   extra global-route passes          13                10
+   global-route wire                  1.804 m           1.772 m
+   buffers from design repair         1,657             1,420
+   setup before timing repair         -224.8 ps (373)   -163.4 ps (259)
+   setup after repair (closing)       -118.8 ps, -5.73  -28.8 ps, -0.17 ns
+   hold (for the eco stage)           -42.5 ps          -47.4 ps
+   cells over, die M2 / M3            7,401 / 5,582     6,769 / 4,443
+                   M4 / M6            2,857 / 1,217     1,772 / 836
+   worst 20 um square                 1,091             586
+
+A quick global route of the clock-tree database as it stands (no
+clearing, no repair) already shows the hot squares: x 160 to 180 um, y 60
+to 80 um with 835 cells over their tracks, x 180 to 200 um, y 140 to 160 um
+(west of the retry pair) with 711, and x 180 to 200 um, y 40 to 80 um with
+526 each, against the placed database's lighter figures, because the clock
+trees' wires and the stage's repair come in after placement. The traffic
+between the middle of the core and its south-east quarter, under the east
+half of the data field, crosses there; the store's move took it off the
+macro corners but not out of that 67 um band.
+
+Without the clearing the stage needs fewer passes and less wire, repair
+adds fewer buffers, the closing setup figure is 90 ps better, and the cells
+over their tracks fall by 10 to 40% on M2 to M6, the hot squares by about
+half. The flow leaves the clearing out from the commit that adds this
+paragraph, so run 29's global-route stage must be run again; its detailed
+routing is the next step, judged against run 28's trial (1,905 violations
+after its ninth pass, 05:30, still falling by 8 to 25% a pass).
+
 Not done
 ========
 
